@@ -117,8 +117,15 @@ module rpm_slice_arbiter (
     end
   end
 
+  // The state before the first reset is arbitrary, so the checks wait for one. Only assertions read
+  // the flag, so synthesis keeps no register for it.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(rsp_credit_pulse && rsp_credits == 4'd8 && !grant_lookup));
     end
   end

@@ -81,9 +81,16 @@ module rpm_slice_req_queue (
     end
   end
 
+  // The state before the first reset is arbitrary, so the checks wait for one. Only assertions read
+  // the flag, so synthesis keeps no register for it.
+  bit reset_seen = 1'b0;
+
   // The top sends only with a credit, so the queue can never overflow.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && count == 3'(DEPTH)));
       assert (!(pop && count == 3'd0));
     end

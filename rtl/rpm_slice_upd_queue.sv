@@ -104,9 +104,16 @@ module rpm_slice_upd_queue (
     end
   end
 
+  // The state before the first reset is arbitrary, so the checks wait for one. Only assertions read
+  // the flag, so synthesis keeps no register for it.
+  bit reset_seen = 1'b0;
+
   // The queue is the whole notification credit pool, so a push always finds a free entry.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && entry_valid[write_pointer] && !(pop && read_pointer == write_pointer)));
     end
   end

@@ -348,10 +348,17 @@ module rpm_slice_walker #(
     end
   end
 
+  // The state before the first reset is arbitrary, so the checks wait for one. Only assertions read
+  // the flag, so synthesis keeps no register for it.
+  bit reset_seen = 1'b0;
+
   // The top holds 16 invalidation credits in all and two buffer slots for the slice, so neither count can
   // overflow.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(inv_credit_pulse && credits == 2'd2 && !send));
       assert (!(send && ack_count == 5'(ACK_DEPTH) && !ack_pop));
       assert (!(inv_ack_pulse && ack_count == 5'd0));
