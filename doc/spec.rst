@@ -623,8 +623,9 @@ Test
 
 Every flop is a scan flop. Each slice has two chains (``scan_in[1:0]``, ``scan_out[1:0]``),
 stitched in layout. The top joins the sixteen slice chains with its own flops into 16 chains,
-each holding one slice chain. A lockup latch is placed wherever a chain changes clock tree (from
-the top's core tree into a slice and back, and between the APB and core trees). Shift runs at
+each holding one slice chain followed by the top's flops nearest that slice. The flops on the
+APB tree close chain 0. A lockup latch is placed wherever a chain changes clock tree (out of each
+slice into the top's flops, and from the core tree to the APB tree). Shift runs at
 100 MHz on ``scan_clk``. In shift mode the clock muxes put ``scan_clk`` on both trees and the
 synchronised resets are held inactive. Each scan output is gated with ``scan_mode`` beside its
 pin, so it is 0 while ``scan_mode`` is 0.

@@ -38,7 +38,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 hold = { scan_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are made in layout, and the RTL ties the top's scan outputs to the slices' chain ends"
+reason = "scan flops and chains are made in layout; the RTL joins the top's scan outputs to the slices' chain ends, and layout puts the top's own flops between them"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup*"]
+reason = "lockup latches where a chain leaves a clock tree: out of each slice into the top's flops, and from the clk tree to the apb_pclk tree on chain 0"
 
 # UNREAD INPUTS
 [[allow]]

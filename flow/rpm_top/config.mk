@@ -46,6 +46,7 @@ export PLACE_DENSITY = 0.55
 # Timing-driven placement weights nets but adds no buffers. Its buffers were placed around the soft
 # blockages of the channels, so transport nets left the channels for the strips and back.
 export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = flow/rpm_top/global_place_post.tcl
 export TOP_REGIONS_TCL = flow/rpm_top/regions.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_REGIONS_TCL)
 export POST_DETAIL_PLACE_TCL = flow/rpm_top/repair.tcl

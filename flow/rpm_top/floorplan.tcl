@@ -4,6 +4,17 @@ if { $slice_master == "NULL" } {
   utl::error FLW 700 "rpm_slice has no LEF view"
 }
 
+# SCAN FLOPS
+# The slice's swap serves the top too, ahead of the fences: a flop made anew after them would belong to no
+# group and be placed outside its fence. Chains are stitched after global placement, and scan_en joins the
+# flops only then, so that one net of 3,800 pins from the west edge does not pull them during placement.
+source flow/rpm_slice/scan_swap.tcl
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    [$inst findITerm SE] disconnect
+  }
+}
+
 proc um { value } {
   return [ord::microns_to_dbu $value]
 }

@@ -1,10 +1,12 @@
 TOP_BUILD = build/rpm_top
-TOP_THREADS ?= 3
+TOP_THREADS ?= 8
 TOP_NETLIST ?= $(TOP_BUILD)/synth/rpm_top.v
 TOP_RTL = rtl/rpm_sync.sv rtl/rpm_clock_gate.sv rtl/rpm_clock_mux.sv $(wildcard rtl/rpm_top_*.sv) rtl/rpm_top.sv
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/rpm_top/base
 TOP_FUNC_SDC = constraints/rpm_top_func.sdc
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+# Layout may size the scan flops, which synthesis must not use.
+TOP_FLOW_DONT_USE = $(filter-out SDF*,$(TOP_DONT_USE))
 
 # SLICE VIEWS
 # The top reads the slice's abstract and Liberty views that the slice's own flow writes from its final
@@ -67,7 +69,7 @@ top-synth: $(TOP_NETLIST)
 # it would run its synthesis again.
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rpm_top/config.mk WORK_HOME=$(TOP_BUILD) \
     NUM_CORES=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
-    DONT_USE_CELLS="$(TOP_DONT_USE)" -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+    DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(@D)
@@ -78,12 +80,12 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_FUNC_SDC)
 	cp $< $@
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
-    flow/rpm_top/config.mk flow/rpm_top/floorplan.tcl flow/rpm_top/pdn.tcl
+    flow/rpm_top/config.mk flow/rpm_top/floorplan.tcl flow/rpm_top/pdn.tcl flow/rpm_slice/scan_swap.tcl
 	$(TOP_FLOW) clean_floorplan
 	$(TOP_FLOW) floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/rpm_top/regions.tcl flow/rpm_top/repair.tcl \
-    flow/rpm_top/parasitics.tcl
+    flow/rpm_top/parasitics.tcl flow/rpm_top/scan_stitch.tcl flow/rpm_top/global_place_post.tcl
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place
 
@@ -134,7 +136,7 @@ TOP_REPORTS = $(TOP_BUILD)/reports/asap7/rpm_top/base
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_BACKEND = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rpm_top/backend.mk WORK_HOME=$(TOP_BUILD) \
     NUM_CORES=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
-    TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) TOP_SLICE_GDS=$(TOP_SLICE_GDS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+    TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) TOP_SLICE_GDS=$(TOP_SLICE_GDS) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FUNC_SDC) constraints/rpm_top_shift.sdc \
