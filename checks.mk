@@ -13,8 +13,9 @@ CHECK_MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 CHECK_TIME_LIMIT := 2400
 
 .PHONY: checks test-checks
-checks: check-vt check-top-floorplan check-flat-timing check-four-state check-scan-shift
-test-checks: test-check-vt test-check-top-floorplan test-flat-timing test-four-state test-scan-shift
+checks: check-vt check-top-floorplan check-flat-timing check-four-state check-scan-shift check-scan-shift-top
+test-checks: test-check-vt test-check-top-floorplan test-flat-timing test-four-state test-scan-shift \
+  test-scan-shift-top
 
 # THRESHOLD MIX
 .PHONY: check-vt check-vt-slice check-vt-top test-check-vt
@@ -116,19 +117,45 @@ test-four-state: $(CHECKS)/cells.v
 	@echo "ready_without_reset: caught by the four-state run"
 
 # SCAN SHIFT
-# The slice's final netlist in shift mode, with the platform's cell models and our macro models.
+# The final netlists in shift mode, with the platform's cell models and our macro models. The
+# expected chains are traced from the netlist, and every flop must be on one of them.
 SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(CHECK_CELL_MODELS) --macros $(CHECK_MACRO_MODELS) \
-  --testbench tests/scan_shift_tb.sv --simulator "timeout $(CHECK_TIME_LIMIT) $(SCAN_SIM)"
+  --simulator "timeout $(CHECK_TIME_LIMIT) $(SCAN_SIM)"
+SCAN_SHIFT_SLICE = $(SCAN_SHIFT) --testbench tests/scan_shift_tb.sv --balanced
 
-.PHONY: check-scan-shift test-scan-shift
+# The slice's netlist serves all eight instances. The APB clock tree runs 1 ns late, so that
+# chain 0 only keeps its length if its lockup latch holds the last core bit.
+SCAN_SHIFT_TOP = $(SCAN_SHIFT) --testbench tests/scan_shift_top_tb.sv --top rpm_top \
+  --link $(CHECK_SLICE_NETLIST) --late-clock u_apb_clock_mux.u_clock_and_or
+
+.PHONY: check-scan-shift test-scan-shift check-scan-shift-top test-scan-shift-top
 check-scan-shift:
-	$(SCAN_SHIFT) --netlist $(CHECK_SLICE_NETLIST) --work $(CHECKS)/scan_shift
+	$(SCAN_SHIFT_SLICE) --netlist $(CHECK_SLICE_NETLIST) --work $(CHECKS)/scan_shift
 
 # The bad input moves one flop's scan input, in a copy of the same netlist.
 test-scan-shift:
 	@mkdir -p $(CHECKS)/tests
-	$(SCAN_SHIFT) --netlist $(CHECK_SLICE_NETLIST) --work $(CHECKS)/scan_shift_bad \
+	$(SCAN_SHIFT_SLICE) --netlist $(CHECK_SLICE_NETLIST) --work $(CHECKS)/scan_shift_bad \
 	  --rewire tests/cases/broken_chain.txt > $(CHECKS)/tests/broken_chain.out; status=$$?; \
 	  cat $(CHECKS)/tests/broken_chain.out; test $$status -eq 1
 	grep -q '^FAIL lengths' $(CHECKS)/tests/broken_chain.out
 	@echo "broken_chain: caught by scan_shift"
+
+check-scan-shift-top:
+	$(SCAN_SHIFT_TOP) --netlist $(CHECK_TOP_NETLIST) --work $(CHECKS)/scan_shift_top
+
+# One bad input cuts a top chain at a top flop, the other holds the lockup latch open.
+test-scan-shift-top:
+	@mkdir -p $(CHECKS)/tests
+	$(SCAN_SHIFT_TOP) --netlist $(CHECK_TOP_NETLIST) --work $(CHECKS)/scan_shift_top_broken \
+	  --rewire tests/cases/broken_top_chain.txt > $(CHECKS)/tests/broken_top_chain.out; status=$$?; \
+	  cat $(CHECKS)/tests/broken_top_chain.out; test $$status -eq 1
+	grep -q '^FAIL trace' $(CHECKS)/tests/broken_top_chain.out
+	grep -q '^FAIL lengths' $(CHECKS)/tests/broken_top_chain.out
+	@echo "broken_top_chain: caught by scan_shift"
+	$(SCAN_SHIFT_TOP) --netlist $(CHECK_TOP_NETLIST) --work $(CHECKS)/scan_shift_top_open \
+	  --rewire tests/cases/open_lockup.txt > $(CHECKS)/tests/open_lockup.out; status=$$?; \
+	  cat $(CHECKS)/tests/open_lockup.out; test $$status -eq 1
+	grep -q '^PASS trace' $(CHECKS)/tests/open_lockup.out
+	grep -q '^FAIL chain_0' $(CHECKS)/tests/open_lockup.out
+	@echo "open_lockup: caught by scan_shift"
