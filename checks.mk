@@ -70,7 +70,7 @@ define flat_run
 	@mkdir -p $(CHECKS)/$(1)
 	( env $(FLAT_ENV) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(CHECKS)/$(1)/paths.rpt $(FLAT_STA) \
 	  > $(CHECKS)/$(1)/sta.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|flat_timing)' $(CHECKS)/$(1)/sta.log || tail -20 $(CHECKS)/$(1)/sta.log; exit $$status )
+	  grep -E '^(PASS|FAIL|note|flat_timing)' $(CHECKS)/$(1)/sta.log || tail -20 $(CHECKS)/$(1)/sta.log; exit $$status )
 endef
 
 .PHONY: check-flat-timing $(addprefix check-flat-,$(FLAT_MODES)) test-flat-timing

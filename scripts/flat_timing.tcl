@@ -157,22 +157,52 @@ set clocks [lmap clock [all_clocks] {get_name $clock}]
 item constraints [expr {[llength $clocks] > 0}] "$env(FLAT_SDC), clocks [join $clocks {, }], propagated"
 
 # SLACK
+# Paths between registers and macros are judged here. Port paths are timed against the mean
+# clock arrival, which flat also counts the slices' registers into, so their budgets are
+# judged at sign-off, against the top's registers alone; here their worst slack is only shown.
+proc is_port { pin } {
+  return [expr {[get_ports -quiet [get_full_name $pin]] ne ""}]
+}
+
 set report [open $env(FLAT_REPORT) w]
 foreach corner $corners {
   foreach {check delay} {setup max hold min} {
     set name ${check}_${mode}_$corner
-    set slack [worst_slack -corner $corner -$delay]
-    if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} {
-      item $name 0 "no constrained path found"
+    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 20000 \
+      -endpoint_path_count 1 -sort_by_slack]
+    set worst ""
+    set port_worst ""
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[is_port $start] || [is_port $end]} {
+        if {$port_worst eq ""} {
+          set port_worst $path
+        }
+        continue
+      }
+      set worst $path
+      break
+    }
+    if {$worst eq ""} {
+      item $name 0 "no constrained path between registers found"
       continue
     }
-    with_output_to_variable text [list report_checks -corner $corner -path_delay $delay -group_path_count 5 \
-      -format full_clock_expanded -fields {slew cap input_pins} -digits 1]
-    set detail ""
-    if {[regexp -line {^Startpoint: (\S+)} $text -> start] && [regexp -line {^Endpoint: (\S+)} $text -> end]} {
-      set detail " from $start to $end"
+    set slack [get_property $worst slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      item $name 0 "unreadable slack '$slack'"
+      continue
     }
-    item $name [expr {$slack >= 0}] [format "worst slack %.1f ps%s" $slack $detail]
+    set start [get_full_name [get_property $worst startpoint]]
+    set end [get_full_name [get_property $worst endpoint]]
+    item $name [expr {$slack >= 0}] [format "worst slack %.1f ps from %s to %s" $slack $start $end]
+    if {$port_worst ne ""} {
+      puts [format "note %s: port paths not judged here, worst %.1f ps at %s" $name \
+        [get_property $port_worst slack] [get_full_name [get_property $port_worst endpoint]]]
+    }
+    with_output_to_variable text [list report_checks -corner $corner -path_delay $delay \
+      -from [get_property $worst startpoint] -to [get_property $worst endpoint] \
+      -format full_clock_expanded -fields {slew cap input_pins} -digits 1]
     puts $report "# $name"
     puts $report $text
   }
