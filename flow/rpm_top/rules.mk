@@ -154,10 +154,27 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/rpm_top/final_pre.tcl
 	$(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# HOLD ECO
+# The last hold misses are mended on the routed database, with a buffer before each endpoint under the
+# margin in either mode, placed and routed incrementally. The result is the fill stage of the eco variant,
+# from which the flow's final report and GDS steps run as usual.
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/rpm_top/eco
+TOP_ECO = ECO_RESULTS=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=5 ECO_HOLD_LIMIT=100 \
+    ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/rpm_top/eco_hold.tcl flow/rpm_top/modes.tcl
+	mkdir -p $(@D)
+	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_BACKEND) FLOW_VARIANT=eco do-6_report do-gds
+
 TOP_FINAL_FILES = $(addprefix $(TOP_FINAL)/rpm_top,.def .gds .v .spef)
-$(TOP_FINAL_FILES) &: $(TOP_RESULTS)/6_final.odb
+$(TOP_FINAL_FILES) &: $(TOP_ECO_RESULTS)/6_final.odb
 	mkdir -p $(TOP_FINAL)
-	$(foreach suffix,def gds v spef,cp $(TOP_RESULTS)/6_final.$(suffix) $(TOP_FINAL)/rpm_top.$(suffix);)
+	$(foreach suffix,def gds v spef,cp $(TOP_ECO_RESULTS)/6_final.$(suffix) $(TOP_FINAL)/rpm_top.$(suffix);)
 
 # STAGE REPORTS
 # Tree figures and slack at both corners, with the constraints read again after the tree, on estimated,
@@ -168,6 +185,13 @@ $(TOP_REPORTS)/%_stage.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/stage_report.tcl f
 	    > /dev/null
 	cp $(TOP_BUILD)/logs/asap7/rpm_top/base/report_$*.log $@
 
+TOP_ECO_REPORTS = $(TOP_BUILD)/reports/asap7/rpm_top/eco
+$(TOP_ECO_REPORTS)/6_final_stage.rpt: $(TOP_ECO_RESULTS)/6_final.odb flow/rpm_top/stage_report.tcl \
+    flow/rpm_top/clock_figures.tcl flow/rpm_top/modes.tcl
+	$(TOP_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/rpm_top/stage_report.tcl RUN_LOG_NAME_STEM=report_6_final \
+	    REPORT_STAGE=6_final > /dev/null
+	cp $(TOP_BUILD)/logs/asap7/rpm_top/eco/report_6_final.log $@
+
 # ROUTED PICTURE
 $(TOP_BUILD)/routed.png: $(TOP_FINAL)/rpm_top.def flow/rpm_top/image.tcl
 	PLACED_DEF=$< IMAGE=$@ TOP_SLICE_LEF=$(TOP_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
@@ -177,7 +201,8 @@ $(TOP_BUILD)/routed.png: $(TOP_FINAL)/rpm_top.def flow/rpm_top/image.tcl
 top-cts: $(TOP_REPORTS)/4_cts_stage.rpt
 top-grt: $(TOP_REPORTS)/5_1_grt_stage.rpt
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_FINAL_FILES) $(TOP_REPORTS)/6_final_stage.rpt $(TOP_BUILD)/routed.png
+top-final: $(TOP_FINAL_FILES) $(TOP_REPORTS)/6_final_stage.rpt $(TOP_ECO_REPORTS)/6_final_stage.rpt \
+    $(TOP_BUILD)/routed.png
 
 # POWER SOURCES
 # Feed points for the sign-off's drop analysis: a bump grid of 50 um for each rail, each bump a 16 um pad

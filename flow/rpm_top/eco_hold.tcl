@@ -1,0 +1,97 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+source flow/rpm_top/modes.tcl
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed wires, extracted as in the final report. One set of rules serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS)/6_final_before.spef
+read_spef $::env(ECO_RESULTS)/6_final_before.spef
+
+# ENDPOINTS
+# Hold endpoints under the margin in either mode, at either corner.
+set margin $::env(ECO_HOLD_MARGIN)
+set endpoints {}
+foreach sdc [list $::env(TOP_SDC_FILE) $::env(TOP_SHIFT_SDC_FILE)] {
+  use_mode $sdc
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $margin] {
+      set pin [get_full_name [get_property $path endpoint]]
+      utl::info FLW 740 [format "%s %s: hold slack %.1f ps at %s" [file tail $sdc] $corner [get_property $path slack] $pin]
+      lappend endpoints $pin
+    }
+  }
+}
+set endpoints [lsort -unique $endpoints]
+if { [llength $endpoints] > $::env(ECO_HOLD_LIMIT) } {
+  utl::error FLW 741 "[llength $endpoints] hold endpoints under $margin ps, more than an ECO should mend"
+}
+
+# BUFFERS
+# One buffer before each such endpoint, on its own net, beside the endpoint's register.
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+set index 0
+foreach pin $endpoints {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+  set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(ECO_HOLD_CELL) -location $location \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  incr index
+}
+source $::env(TOP_REGIONS_TCL)
+detailed_placement
+check_placement -verbose
+
+# Every net with a new or moved pin is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 742 "[llength $endpoints] hold buffers; [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# CHECK
+# Slack after the edit, on the wires extracted again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_RESULTS)/6_final_after.spef
+read_spef $::env(ECO_RESULTS)/6_final_after.spef
+foreach sdc [list $::env(TOP_SDC_FILE) $::env(TOP_SHIFT_SDC_FILE)] {
+  use_mode $sdc
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      utl::info FLW 743 [format "%s %s %s: worst slack %.1f ps" [file tail $sdc] $corner $delay \
+        [worst_slack -corner $corner -$delay]]
+    }
+  }
+}
+use_mode $::env(TOP_SDC_FILE)
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
