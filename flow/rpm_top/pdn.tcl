@@ -13,10 +13,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-# M8 and M9 carry every slice's current from the bumps at 0.4 ohm a square, so half of each layer is supply
-# straps. At a 20 um pitch the drop at the slices was 4.9%.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 6.0
+# M8 and M9 carry every slice's current from the bumps at 0.4 ohm a square, so they are as dense as the deck
+# allows: straps just under its 2 um width limit, with 1.05 um between them against its 1 um. Sign-off takes a
+# slice's current where its supply pins cross its middle, so M8 carries it there from the bump columns. The
+# drop at the slices was 4.9% with 1.6 um straps every 20 um, and 2.5% every 6.4 um.
+add_pdn_stripe -grid top -layer M8 -width 1.95 -spacing 1.05 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.95 -spacing 1.05 -pitch 6.0 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
