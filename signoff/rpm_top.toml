@@ -86,9 +86,3 @@ modes = ["func"]
 from = ["rst_n"]
 to = ["u_reset.u_core_sync_first.stage"]
 reason = "the core reset pin into the first of two synchroniser flops; that flop also clears lk_req_ready a cycle before the logic enters reset, as the reset rules of the specification ask, so it feeds more than the next flop"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "apb_presetn"]
-reason = "shift mode holds both synchronised resets inactive, and the reset pins stay still while the chains shift"

@@ -154,17 +154,18 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/rpm_top/final_pre.tcl
 	$(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# HOLD ECO
-# The last hold misses are mended on the routed database, with a buffer before each endpoint under the
-# margin in either mode, placed and routed incrementally. The result is the fill stage of the eco variant,
+# ECO ON THE ROUTED TOP
+# The last slew and hold misses are mended on the routed database: the slew misses by the repair on the
+# extracted wires, and hold by a buffer before each endpoint under the margin in either mode. The new and
+# changed cells are placed and routed incrementally. The result is the fill stage of the eco variant,
 # from which the flow's final report and GDS steps run as usual.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/rpm_top/eco
 TOP_ECO = ECO_RESULTS=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=5 ECO_HOLD_LIMIT=100 \
-    ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+    ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_SLEW_MARGIN=10
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/rpm_top/eco_hold.tcl flow/rpm_top/modes.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/rpm_top/eco_route.tcl flow/rpm_top/modes.tcl
 	mkdir -p $(@D)
-	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold $(TOP_ECO)
+	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 

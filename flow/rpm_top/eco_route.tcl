@@ -10,6 +10,21 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_RESULTS)/6_final_before.spef
 read_spef $::env(ECO_RESULTS)/6_final_before.spef
 
+# SLEW
+# Slew is repaired on the extracted wires with 10% in hand. Both modes hold scan_en by case analysis, so the
+# earlier repairs never saw its tree: its leaves reached 335 ps at SS at sign-off, against 320. The port is
+# freed for this repair.
+use_mode $::env(TOP_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+remove_fillers
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
 # ENDPOINTS
 # Hold endpoints under the margin in either mode, at either corner.
 set margin $::env(ECO_HOLD_MARGIN)
@@ -31,12 +46,6 @@ if { [llength $endpoints] > $::env(ECO_HOLD_LIMIT) } {
 
 # BUFFERS
 # One buffer before each such endpoint, on its own net, beside the endpoint's register.
-remove_fillers
-global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
 set index 0
 foreach pin $endpoints {
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
@@ -49,11 +58,12 @@ source $::env(TOP_REGIONS_TCL)
 detailed_placement
 check_placement -verbose
 
-# Every net with a new or moved pin is routed again.
+# Every net with a new, moved or resized pin is routed again.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [$inst getLocation] } {
+  if { [dict exists $before $name] &&
+       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -94,4 +104,5 @@ foreach sdc [list $::env(TOP_SDC_FILE) $::env(TOP_SHIFT_SDC_FILE)] {
   }
 }
 use_mode $::env(TOP_SDC_FILE)
+report_check_types -max_slew -max_capacitance -violators
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
