@@ -240,10 +240,10 @@ ci:
 	python3 scripts/run_steps.py $(CI_STEPS)
 
 ci-top-function:
-	signoff run signoff/rpm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/rpm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 
 ci-slice-function:
-	signoff run signoff/rpm_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_slice
+	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_slice
 
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on each and then the project's own

@@ -115,6 +115,16 @@ registers, so the chip owns the stated share of the period.
 In shift mode every port has 45% of 10 ns. The pin order on each edge is written by the layout
 scripts and handed over with the views.
 
+Power
+=====
+
+The block has one supply, VDD at 0.7 V, and VSS. Its grid ends in M8 and M9 straps over the whole
+die, 1.95 um wide with 1.05 um between them, so half of each layer is supply. The grid was
+designed for a bump grid on M9 of 50 um for each rail, each bump a 16 um pad, with the ground
+bumps half a pitch east of the supply bumps. The static drop was judged with these bumps as the
+only sources (``signoff/rpm_top_bumps.toml``). A package with sparser bumps over the block needs
+the drop judged again.
+
 Scan
 ====
 

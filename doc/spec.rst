@@ -593,7 +593,7 @@ Power
 
 Slices have M1 and M2 rails and M5 and M6 straps, with straps over the macros, and their power
 pins on M6. The top adds M7 connections and M8 and M9 straps over the die, fed from a bump grid
-on M9.
+on M9. The bumps are taken at 50 um for each rail, each a 16 um pad.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add.
 

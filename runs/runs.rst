@@ -24,6 +24,7 @@ slice-05  walker 12   5_1 global route       +15.5     0         +12.2 FF  0    
 slice-06  walker 12   6 routed (first)       +27.8     0         +9.4 FF   0         4      12674       routed slice, first sign-off
 slice-06  walker 12   6 routed, extracted    +32.8     0         +9.7 FF   0         0      12663       routed slice, views, sign-off
 slice-07  d583aa9     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       whole sign-off of the slice
+slice-08  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       sign-off after the assertion guard
 ========  ==========  =====================  ========  ========  ========  ========  =====  ==========  ===============================
 
 The stub is a stand-in with the slice's ports and eight macros, used to build the flow
@@ -40,8 +41,10 @@ Each row is one run of the top's flow with three threads (four from top-04). Tim
 with ideal clocks and placement parasitics, from ``make top-paths``, and from top-04 on with
 propagated clocks in the functional mode, hold at FF. Shift-mode hold of top-04 and top-05
 misses (see their records). The hold figure of top-06 is the sign-off's worst, in shift mode
-at FF (marked sh). The slices are timed by their Liberty
-views. Overflow comes from a trial global route of the placed top.
+at FF (marked sh). From top-07 on the flow runs with eight threads, and its own figures
+after the hold ECO are given, worst of both modes. There the worst setup path at SS is a
+lockup latch's input, which borrows time and reads 0.0 ps (marked l). The slices are timed by
+their Liberty views. Overflow comes from a trial global route of the placed top.
 
 ========  ==========================  ==========  ========  ========  ========  ========  =====  ==========  ===============================
 Run       RTL                         Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
@@ -53,6 +56,7 @@ top-03    b940aa0                     3_5 placed  +43.4     0         not run   
 top-04    b940aa0                     4_cts tree  +28.1     0         +12.5 FF  n/a       n/a    194,786     clock tree and slice balance
 top-05    b940aa0                     6 routed    +30.4     0         +17.3 FF  1         0      195,070     routed top, first sign-off
 top-06    d583aa9                     sign-off    +30.0     0         -16.2 sh  1         0      195,070     whole sign-off: FAIL (gatesim), open ir, slack
+top-07    327c890                     6 + ECO     0.0 l     0         +5.1 sh   6         0      not read    scan chains, 6.4 um straps, hold ECO
 ========  ==========================  ==========  ========  ========  ========  ========  =====  ==========  ===============================
 
 Function checks
