@@ -169,4 +169,5 @@ specification, section Sizes and margins.
   slice (80 to 95 ps).
 - The ECO sizes, about 530 instances for ECO A and 350 to 450 for ECO B, against 6% of the top.
 
-The IR-drop split was not shown to fail. It is checked at sign-off.
+The IR-drop split was not shown to fail in review. At sign-off the top reads 2.11% on VSS against
+its 2.0% share (run top-08), and the slice 0.51% against 1.0%, so the levels add to 2.62%.

@@ -155,8 +155,9 @@ changes clock tree. The chains shift at 100 MHz on ``scan_clk``.
 ``scan_mode`` is static. It should change only while ``rst_n`` and ``apb_presetn`` are low, so
 that no clock mux switches under running logic. The SRAM macros are not on the chains, and the
 block has no memory BIST. Only functional and shift timing is closed. A capture cycle
-(``scan_mode`` = 1, ``scan_en`` = 0) is not a separately timed mode. The chain lengths are in the
-run records.
+(``scan_mode`` = 1, ``scan_en`` = 0) is not a separately timed mode. The chains hold 2,669 to
+3,300 flops each (run top-08, which lists every length), so a full load takes 3,300 shift cycles,
+33 us at 100 MHz.
 
 Hand-off views
 ==============

@@ -57,6 +57,7 @@ top-04    b940aa0                     4_cts tree  +28.1     0         +12.5 FF  
 top-05    b940aa0                     6 routed    +30.4     0         +17.3 FF  1         0      195,070     routed top, first sign-off
 top-06    d583aa9                     sign-off    +30.0     0         -16.2 sh  1         0      195,070     whole sign-off: FAIL (gatesim), open ir, slack
 top-07    327c890                     6 + ECO     0.0 l     0         +5.1 sh   6         0      not read    scan chains, 6.4 um straps, hold ECO
+top-08    327c890                     sign-off    0.0 l     0         +10.4 FF  16        0      195,396     whole sign-off: OPEN (ir)
 ========  ==========================  ==========  ========  ========  ========  ========  =====  ==========  ===============================
 
 Function checks

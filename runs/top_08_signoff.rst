@@ -1,0 +1,91 @@
+top-08: wider supply straps, slew ECO and whole sign-off of the top
+=====================================================================
+
+top-08 is top-07 with M8 and M9 straps of 1.95 um every 6.0 um (1.6 um every 6.4 um in
+top-07), taken through the whole flow again with eight threads, and the routed-database ECO
+extended to slew. The layout comes from commit f9a44c8, with the slice of slice-08. The
+sign-off command ran every check on it::
+
+  signoff run signoff/rpm_top.toml -j 8 --record --out build/signoff/rpm_top
+
+It took 79 minutes, most of it in drc, and ended::
+
+  SIGNOFF OPEN rpm_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+The top is not signed off. The static drop on VSS is the one miss, and it stands in
+``signoff/pending``.
+
+A first whole run on the same placement, before the slew repair, was stopped after
+ten minutes. It had failed three checks: electrical (47 scan-enable pins at 335 ps of slew at
+SS, against 320 ps), slack (a pending row for the shift-mode hold of top-06, under which
+nothing failed any more) and crossings (an entry for the reset pins in shift mode, which
+sign-off no longer searches). The ECO now repairs slew with ``scan_en`` freed, since both
+modes hold it by case analysis and no repair had seen its tree, and the stale row and entry
+are gone.
+
+Figures
+-------
+
+============================  ==============================================================
+Figure                        Value
+============================  ==============================================================
+Setup slack, func SS          0 ps, a lockup latch's input (``u_slice0/scan_out[1]`` to
+                              ``u_scan_lockup1``), which borrows time; ports +62.0 ps
+Hold slack                    +10.4 ps, func and shift at FF; shift at SS +13.9 ps
+Static drop                   VDD 1.99%, VSS 2.11% (at ``u_slice2``), against 2.0%
+Power, workload               495.2 mW at TT
+Mutants caught                27 of 30, 19 of 20 in control logic
+Coverage                      100% of 722 lines and 294 branches
+gatesim                       20 of 20 runs, from three random starts and all ones
+drc, lvs                      pass (517 of 2,584 windows; metal traced to the cells' pins)
+Wire length                   505,588 um
+Routing                       16 tracks of overflow at global route; 0 violations after
+                              detailed routing and after the ECO's routing
+ECO cells                     11 hold buffers, 27 slew buffers, 29 cells resized
+============================  ==============================================================
+
+The setup figure that sign-off records is the lockup latch's input. The slice's chain output
+arrives after the latch opens, so the latch borrows time and the path reads 0 ps, and the
+borrowed time is carried by the latch's path to the next flop. This matters only in shift
+mode, which has 10 ns. Sign-off gives no separate figure for paths between flops, so the
+worst of those was not read.
+
+Static drop
+-----------
+
+================  ==========  ==========  ================================
+Run               VDD         VSS         M8 and M9 straps
+================  ==========  ==========  ================================
+top-06            4.94%       4.43%       1.6 um every 20 um
+top-07            2.23%       2.48%       1.6 um every 6.4 um
+top-08            1.99%       2.11%       1.95 um every 6.0 um
+================  ==========  ==========  ================================
+
+Sign-off takes each slice's current where its supply pins cross its middle. The current then
+runs along M8 from the bump columns, which lie up to 30 um from that line, and M8 is now at the
+deck's width and spacing limits. The drop is worst at the slices of column 2 on VSS, and at
+column 0 on VDD, the columns farthest from a bump column of that rail. A trial with the same
+layout and bumps 40 um apart (``--only ir``, with a bump file that the project does not use)
+read 1.90% on VDD and 1.80% on VSS. The bump pitch is a package assumption of the
+specification (50 um for each rail), and it was not changed to meet the limit. The slice's
+own drop is 0.51%, so the two levels add to 2.62% against the 3% of the requirement.
+
+Project checks on this layout
+-----------------------------
+
+* Scan shift: all 16 chains shift and trace, with lengths of 2,669 to 3,300 flops::
+
+    PASS lengths: chains of 2822 and 2801 and 3177 and 3300 and 3267 and 3235 and 2810 and
+    2669 and 2787 and 2671 and 2670 and 3051 and 2978 and 2944 and 2681 and 2669 flops
+    against 46532 flops in the netlist
+
+  Both bad inputs (a top chain cut between two flops, and the APB lockup latch held open)
+  were caught.
+* Four-state reset run: pass.
+* SLVT share: 0% at both levels. The top's floorplan check: pass.
+* Flat timing: see ``signoff/pending``. The check had read every SPEF into a parasitic set
+  that no corner timed with, so its earlier results had no wire parasitics at all, neither on
+  the top nor inside the slices (top-06 and top-07 included). With the reads fixed, shift
+  mode holds at +4.1 ps at SS, and the check fails on 40 nets at the slice boundaries whose
+  wire capacitance comes out up to 2.1 fF short of the slice's extraction.
