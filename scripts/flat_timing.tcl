@@ -65,15 +65,13 @@ item link [expr {[llength $slices] == 8}] \
   "rpm_top linked flat with [llength $slices] slices of 8, [llength [get_cells -hierarchical *]] instances"
 
 # PARASITICS
-# Each slice takes the same extraction, placed under its instance name. Every read of a corner
-# goes into one named set, since a read into a set of its own replaces the corner's parasitics.
-# The top's files are read first, because a read without -path after one with it was resolved
-# under the last instance.
+# Each slice takes the same extraction, placed under its instance name. The top's read carries no
+# -name, so that it makes the corner's own set (named after the corner) and the corner times with
+# it. A read with -name into a set that does not exist yet makes a set that no corner uses, and a
+# read without -name replaces the corner's set, so the slices go by name into the top's set.
 set reads {}
 foreach corner $corners {
-  lappend reads [list read_spef -name $corner -corner $corner $env(FLAT_TOP_SPEF_$corner)]
-}
-foreach corner $corners {
+  lappend reads [list read_spef -corner $corner $env(FLAT_TOP_SPEF_$corner)]
   foreach slice $slices {
     lappend reads [list read_spef -name $corner -corner $corner -path [get_full_name $slice] \
       $env(FLAT_SLICE_SPEF_$corner)]
@@ -139,9 +137,106 @@ foreach corner $corners {
     incr loaded [expr {$listed - $counted}]
   }
 }
-item parasitics [expr {$warnings == 0 && $loaded == 0 && $partial == 0}] \
-  [format "%d SPEF reads with %d warnings%s, %d loaded drivers unannotated%s, %d partly, %d without a load left out" \
-    [llength $reads] $warnings [expr {$first ne "" ? " (first $first)" : ""}] $loaded $example $partial $unloaded]
+
+# WIRE CAPACITANCE
+# The annotation count only says that a net has parasitics in the named set, so every net of
+# every SPEF is also looked up in the design and its wire capacitance, as each corner times it,
+# must reach the file's total. Only a shortfall is judged, so a net annotated twice would pass.
+proc spef_caps {file} {
+  set channel [open $file r]
+  set names [dict create]
+  set caps [dict create]
+  set scale ""
+  set section ""
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] ne "*"} {
+      continue
+    }
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set units {FF 1e-15 PF 1e-12 NF 1e-9 UF 1e-6}
+      if {![dict exists $units [string toupper $unit]]} {
+        close $channel
+        error "unknown capacitance unit '$unit'"
+      }
+      set scale [expr {$value * [dict get $units [string toupper $unit]]}]
+    } elseif {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> net total]} {
+      if {$scale eq ""} {
+        close $channel
+        error "*D_NET before *C_UNIT"
+      }
+      if {[dict exists $names $net]} {
+        set net [dict get $names $net]
+      } elseif {[string match {\**} $net]} {
+        close $channel
+        error "net $net not in the name map"
+      }
+      dict set caps [regsub -all {\\(.)} $net {\1}] [expr {[lindex [split $total :] 0] * $scale}]
+    } elseif {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
+      dict set names $index $name
+    } else {
+      set section ""
+    }
+  }
+  close $channel
+  if {![dict size $caps]} {
+    error "no *D_NET found"
+  }
+  return $caps
+}
+
+set levels [list {} TOP]
+foreach slice $slices {
+  lappend levels "[get_full_name $slice]/" SLICE
+}
+set files [dict create]
+set checked 0
+set unresolved 0
+set short 0
+set shortfall ""
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  foreach {prefix level} $levels {
+    set file $env(FLAT_${level}_SPEF_$corner)
+    if {![dict exists $files $file]} {
+      if {[catch {dict set files $file [spef_caps $file]} message]} {
+        item parasitics 0 "$file: $message"
+        finish
+      }
+    }
+    dict for {name total} [dict get $files $file] {
+      incr checked
+      set net [sta::find_net $prefix$name]
+      if {$net eq "NULL"} {
+        incr unresolved
+        if {$shortfall eq ""} {
+          set shortfall ", first $prefix$name not found"
+        }
+        continue
+      }
+      foreach min_max {min max} {
+        set wire [$net wire_capacitance $scene $min_max]
+        if {$wire < 0.995 * $total - 1e-17} {
+          incr short
+          set line [format "%s %.2f fF of %.2f fF at %s %s" \
+            $prefix$name [expr {$wire * 1e15}] [expr {$total * 1e15}] $corner $min_max]
+          puts "short wire cap: $line"
+          if {$shortfall eq ""} {
+            set shortfall ", first $line"
+          }
+          break
+        }
+      }
+    }
+  }
+}
+
+item parasitics [expr {$warnings == 0 && $loaded == 0 && $partial == 0 && $checked > 0 &&
+                       $unresolved == 0 && $short == 0}] \
+  [format "%d SPEF reads with %d warnings%s, %d loaded drivers unannotated%s, %d partly, %d without a load left out, %d of %d SPEF nets short of their wire cap or not found%s" \
+    [llength $reads] $warnings [expr {$first ne "" ? " (first $first)" : ""}] $loaded $example $partial $unloaded \
+    [expr {$short + $unresolved}] $checked $shortfall]
 
 # CONSTRAINTS
 # The SDC gives the port budgets against the tree's mean arrival, so it is read after the tree
