@@ -84,8 +84,18 @@ Project checks on this layout
   were caught.
 * Four-state reset run: pass.
 * SLVT share: 0% at both levels. The top's floorplan check: pass.
-* Flat timing: see ``signoff/pending``. The check had read every SPEF into a parasitic set
-  that no corner timed with, so its earlier results had no wire parasitics at all, neither on
-  the top nor inside the slices (top-06 and top-07 included). With the reads fixed, shift
-  mode holds at +4.1 ps at SS, and the check fails on 40 nets at the slice boundaries whose
-  wire capacitance comes out up to 2.1 fF short of the slice's extraction.
+* Flat timing: fails. The check had read every SPEF into a parasitic set that no corner
+  timed with, so its earlier results had no wire parasitics at all, neither on the top nor
+  inside the slices (top-06 and top-07 included). With the reads fixed, every slack item
+  passes, and the check fails on its new parasitics item: 40 nets at the slice boundaries
+  come out up to 2.1 fF short of the slice's extraction::
+
+    PASS setup_func_SS: worst slack 0.0 ps from u_slice6/u_walker.inv_set[0]$_DFFE_PP_/QN to u_scan_lockup13/D
+    PASS hold_func_FF: worst slack 9.7 ps from u_slice0/u_walker.g_entry[8].valid_q$_SDFFE_PP0P_/QN to u_slice0/u_walker.capture_target[9]$_DFFE_PP_/SI
+    PASS hold_shift_SS: worst slack 4.1 ps from u_regs.access_rdata[23]$_DFFE_PP_/QN to u_apb.apb_prdata[23]$_DFFE_PP_/D
+    FAIL parasitics: ... 40 of 485434 SPEF nets short of their wire cap or not found, first u_slice0/inv_line[1] 7.20 fF of 8.92 fF at SS min
+
+  Port paths are shown but not judged there; flat, their budgets count from a mean arrival
+  that includes the slices' registers (worst -29.5 ps at SS), and sign-off judges them at the
+  top (+62.0 ps). A functional run with the wire parasitics took 39 minutes, so the flat
+  run now has a limit of 90 minutes instead of the checks' 40.
