@@ -99,3 +99,5 @@ Project checks on this layout
   that includes the slices' registers (worst -29.5 ps at SS), and sign-off judges them at the
   top (+62.0 ps). A functional run with the wire parasitics took 39 minutes, so the flat
   run now has a limit of 90 minutes instead of the checks' 40.
+  The bad input of the check, a core clock far faster than the design meets, still fails it
+  with the fixed reads (``make test-flat-timing``: ``tight_clock: caught by flat_timing``).
