@@ -592,8 +592,10 @@ Power
 =====
 
 Slices have M1 and M2 rails and M5 and M6 straps, with straps over the macros, and their power
-pins on M6. The top adds M7 connections and M8 and M9 straps over the die, fed from a bump grid
-on M9. The bumps are taken at 50 um for each rail, each a 16 um pad.
+pins on M6. The top adds M7 straps that land on those pins, and M8 and M9 straps over the die,
+fed from a bump grid on M9. The bumps are taken at 50 um for each rail, each a 16 um pad. The M7
+pitch is a sixteenth of the slice pitch (10.395 um), so that every slice has a supply and a ground
+strap 0.51 um either side of its middle, where sign-off takes the slice's current.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add.
 

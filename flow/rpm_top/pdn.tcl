@@ -12,7 +12,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+# Sign-off takes a slice's current where its M6 supply pins cross the slice's middle, and most of the drop
+# was along those pins to the nearest M7 strap of each rail (up to 5.2 um away). The M7 pitch is a sixteenth
+# of the slice pitch (166.32 um), so that in every slice column a ground and a supply strap lie 0.51 um either
+# side of the middle.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.395 -offset 3.079
 # M8 and M9 carry every slice's current from the bumps at 0.4 ohm a square, so they are as dense as the deck
 # allows: straps just under its 2 um width limit, with 1.05 um between them against its 1 um. Sign-off takes a
 # slice's current where its supply pins cross its middle, so M8 carries it there from the bump columns. The
