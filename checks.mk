@@ -58,10 +58,13 @@ FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_RUN)/parasitics/FF.spef
 FLAT_TOP_SPEF_SS ?= $(BUILD)/rpm_top/final/rpm_top.spef
 FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF_SS)
 FLAT_MODES := func shift
+FLAT_STITCH_SPEF_SS = $(CHECKS)/stitch/SS.spef
+FLAT_STITCH_SPEF_FF = $(CHECKS)/stitch/FF.spef
 flat_libs = $(call top_cells_at,$(1)) $(TOP_SRAM_LIBS)
 FLAT_ENV = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
   FLAT_SLICE_SPEF_SS=$(FLAT_SLICE_SPEF_SS) FLAT_SLICE_SPEF_FF=$(FLAT_SLICE_SPEF_FF) \
+  FLAT_STITCH_SPEF_SS=$(FLAT_STITCH_SPEF_SS) FLAT_STITCH_SPEF_FF=$(FLAT_STITCH_SPEF_FF) \
   FLAT_LIBS_SS="$(call flat_libs,SS)" FLAT_LIBS_FF="$(call flat_libs,FF)"
 # With every wire annotated a functional run took 39 minutes.
 FLAT_TIME_LIMIT := 5400
@@ -78,6 +81,13 @@ endef
 .PHONY: check-flat-timing $(addprefix check-flat-,$(FLAT_MODES)) test-flat-timing
 check-flat-timing: $(addprefix check-flat-,$(FLAT_MODES))
 
+# Nets across the slice ports, each joined into one network from both extractions.
+$(CHECKS)/stitch/%.spef: $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(FLAT_SLICE_SPEF_SS) $(FLAT_SLICE_SPEF_FF) \
+    scripts/spef_stitch.py
+	@mkdir -p $(@D)
+	python3 scripts/spef_stitch.py $(FLAT_TOP_SPEF_$*) $(FLAT_SLICE_SPEF_$*) --output $@
+
+$(addprefix check-flat-,$(FLAT_MODES)) test-flat-timing: $(FLAT_STITCH_SPEF_SS) $(FLAT_STITCH_SPEF_FF)
 $(addprefix check-flat-,$(FLAT_MODES)): check-flat-%:
 	$(call flat_run,flat_$*,$*,constraints/rpm_top_$*.sdc)
 

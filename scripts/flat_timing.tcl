@@ -24,7 +24,7 @@ foreach name {FLAT_MODE FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SDC FLAT_REPORT
   }
 }
 foreach corner $corners {
-  foreach level {TOP SLICE} {
+  foreach level {TOP SLICE STITCH} {
     set name FLAT_${level}_SPEF_$corner
     if {![info exists env($name)] || ![file readable $env($name)]} {
       lappend missing $name
@@ -69,6 +69,8 @@ item link [expr {[llength $slices] == 8}] \
 # -name, so that it makes the corner's own set (named after the corner) and the corner times with
 # it. A read with -name into a set that does not exist yet makes a set that no corner uses, and a
 # read without -name replaces the corner's set, so the slices go by name into the top's set.
+# A net that crosses a slice port keeps a single network, and only the part on its driver's side
+# was timed, so the nets joined at each port (spef_stitch.py) are read last and replace both parts.
 set reads {}
 foreach corner $corners {
   lappend reads [list read_spef -corner $corner $env(FLAT_TOP_SPEF_$corner)]
@@ -76,6 +78,7 @@ foreach corner $corners {
     lappend reads [list read_spef -name $corner -corner $corner -path [get_full_name $slice] \
       $env(FLAT_SLICE_SPEF_$corner)]
   }
+  lappend reads [list read_spef -name $corner -corner $corner $env(FLAT_STITCH_SPEF_$corner)]
 }
 set warnings 0
 set first ""
@@ -190,6 +193,7 @@ set levels [list {} TOP]
 foreach slice $slices {
   lappend levels "[get_full_name $slice]/" SLICE
 }
+lappend levels {} STITCH
 set files [dict create]
 set checked 0
 set unresolved 0
