@@ -232,7 +232,7 @@ clean-slice:
 
 # CI
 # Each step is a make target; the runner prints every verdict and a closing count.
-SIGNOFF_CORES := 8
+SIGNOFF_CORES := 7
 CI_STEPS := ci-top-function ci-slice-function slice-ci test-ci-guards top-early-ci
 
 .PHONY: ci ci-top-function ci-slice-function
@@ -248,7 +248,9 @@ ci-slice-function:
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command on each and then the project's own
 # checks. It runs outside CI, and every step runs even after an earlier one fails.
-SIGNOFF_STEPS := slice-final slice-views signoff-slice top-final signoff-top checks
+# Steps joined by + run side by side: the slice's sign-off beside the top's flow, and the project's
+# checks beside the top's sign-off, so that at most 15 threads run at once.
+SIGNOFF_STEPS := slice-final slice-views signoff-slice+top-final signoff-top+signoff-checks
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
@@ -259,6 +261,10 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/rpm_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_top
+
+.PHONY: signoff-checks
+signoff-checks:
+	$(MAKE) --no-print-directory -j3 checks
 
 include ci.mk
 include checks.mk
