@@ -263,6 +263,12 @@ proc is_port { pin } {
   return [expr {[get_ports -quiet [get_full_name $pin]] ne ""}]
 }
 
+# A lockup latch's input borrows time, so its slack reads 0 and hides the paths behind it.
+proc is_latch { pin } {
+  set cell [get_cells -quiet -of_objects $pin]
+  return [expr {$cell ne "" && [string match {D[HL]Lx*} [get_property $cell ref_name]]}]
+}
+
 set report [open $env(FLAT_REPORT) w]
 foreach corner $corners {
   foreach {check delay} {setup max hold min} {
@@ -271,6 +277,7 @@ foreach corner $corners {
       -endpoint_path_count 1 -sort_by_slack]
     set worst ""
     set port_worst ""
+    set edge_worst ""
     foreach path $paths {
       set start [get_property $path startpoint]
       set end [get_property $path endpoint]
@@ -280,8 +287,13 @@ foreach corner $corners {
         }
         continue
       }
-      set worst $path
-      break
+      if {$worst eq ""} {
+        set worst $path
+      }
+      if {$check eq "hold" || ![is_latch $end]} {
+        set edge_worst $path
+        break
+      }
     }
     if {$worst eq ""} {
       item $name 0 "no constrained path between registers found"
@@ -298,6 +310,11 @@ foreach corner $corners {
     if {$port_worst ne ""} {
       puts [format "note %s: port paths not judged here, worst %.1f ps at %s" $name \
         [get_property $port_worst slack] [get_full_name [get_property $port_worst endpoint]]]
+    }
+    if {$edge_worst ne "" && $edge_worst ne $worst} {
+      puts [format "note %s: worst to an edge-triggered register or macro %.1f ps from %s to %s" $name \
+        [get_property $edge_worst slack] [get_full_name [get_property $edge_worst startpoint]] \
+        [get_full_name [get_property $edge_worst endpoint]]]
     }
     with_output_to_variable text [list report_checks -corner $corner -path_delay $delay \
       -from [get_property $worst startpoint] -to [get_property $worst endpoint] \
