@@ -25,6 +25,7 @@ slice-06  walker 12   6 routed (first)       +27.8     0         +9.4 FF   0    
 slice-06  walker 12   6 routed, extracted    +32.8     0         +9.7 FF   0         0      12663       routed slice, views, sign-off
 slice-07  d583aa9     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       whole sign-off of the slice
 slice-08  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       sign-off after the assertion guard
+slice-09  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       make signoff at 570917a, clean
 ========  ==========  =====================  ========  ========  ========  ========  =====  ==========  ===============================
 
 The stub is a stand-in with the slice's ports and eight macros, used to build the flow
@@ -44,7 +45,8 @@ misses (see their records). The hold figure of top-06 is the sign-off's worst, i
 at FF (marked sh). From top-07 on the flow runs with eight threads, and its own figures
 after the hold ECO are given, worst of both modes. There the worst setup path at SS is a
 lockup latch's input, which borrows time and reads 0.0 ps (marked l). The slices are timed by
-their Liberty views. Overflow comes from a trial global route of the placed top.
+their Liberty views. Overflow comes from a trial global route of the placed top. The figures
+of top-08 and top-09 are the sign-off's, worst of both modes.
 
 ========  ==========================  ==========  ========  ========  ========  ========  =====  ==========  ===============================
 Run       RTL                         Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
@@ -58,6 +60,7 @@ top-05    b940aa0                     6 routed    +30.4     0         +17.3 FF  
 top-06    d583aa9                     sign-off    +30.0     0         -16.2 sh  1         0      195,070     whole sign-off: FAIL (gatesim), open ir, slack
 top-07    327c890                     6 + ECO     0.0 l     0         +5.1 sh   6         0      not read    scan chains, 6.4 um straps, hold ECO
 top-08    327c890                     sign-off    0.0 l     0         +10.4 FF  16        0      195,396     whole sign-off: OPEN (ir)
+top-09    327c890                     sign-off    0.0 l     0         +9.3 sh   6         0      195,403     make signoff at 570917a: PASS
 ========  ==========================  ==========  ========  ========  ========  ========  =====  ==========  ===============================
 
 Function checks
