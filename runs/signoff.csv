@@ -23,16 +23,16 @@ rpm_top,bench_lookup_rate_lower,4
 rpm_top,bench_lookup_rate_upper,4
 rpm_top,bench_mixed_end_ns,8797
 rpm_top,bench_mixed_start_ns,5241
-rpm_top,cell_area_um2,3414.4
+rpm_top,cell_area_um2,3421.43
 rpm_top,core_area_um2,250657
 rpm_top,die_area_um2,250772
 rpm_top,excepted_endpoints,474
 rpm_top,exceptions,15
-rpm_top,hold_slack_ns,0.010355
+rpm_top,hold_slack_ns,0.009342
 rpm_top,max_delays_ns,10.889
 rpm_top,period_ns,0.889
-rpm_top,power_mw,495.188
+rpm_top,power_mw,495.382
 rpm_top,setup_slack_ns,0
 rpm_top,synth_cells,14743
 rpm_top,timed_endpoints,17266
-rpm_top,wire_length_um,505588
+rpm_top,wire_length_um,507230

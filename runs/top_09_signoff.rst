@@ -106,7 +106,11 @@ limits beside it, so the lock check was not applicable there. It was run on its 
 working tree at the same content (``signoff run ... --only lock``: 2 of 2 items passed at both
 levels).
 
-Both levels are signed off: slice-09 and top-09 are this run's results.
+Both levels are signed off: slice-09 and top-09 are this run's results. The top's figures
+in ``runs/signoff.csv`` were then renewed from the same layout in the working tree
+(``signoff run signoff/rpm_top.toml --only placement,routing,slack,power --record``): cell
+area 3,421.4 um2, wire length 507,230 um, power 495.4 mW and hold slack +9.3 ps, the values
+of the clean run. The clean run had compared them with the top-08 figures, all within 2%.
 
 ============================  ==============================================================
 Figure (top-09)               Value
@@ -143,6 +147,7 @@ What was not checked, or is weak:
 * The slices' current is lumped by sign-off at each slice's middle, and the drop figure rests
   on the M7 straps that meet that line.
 * The flat check's bad input run (``make test-flat-timing``) was killed once by the kernel for
-  lack of memory, when it ran beside the two flat runs of ``make signoff``. It was run again
-  alone; its result is in the README.
+  lack of memory, when it ran beside the two flat runs of ``make signoff``. Run again beside
+  the top's sign-off alone, it failed the check as it should (setup -629.9 ps at SS, ``tight_clock:
+  caught by flat_timing``).
 * ``make signoff`` runs the two flat runs side by side, which need about 14 GB each.
