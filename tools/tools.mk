@@ -15,6 +15,11 @@ SIM_CMD = poppy sim
 FOURSTATE_SIM = poppy sim -nospecify --threads 2 --top four_state_reset_tb
 SCAN_SIM = poppy sim -nospecify --threads 2 --top scan_shift_tb
 
+# TIMING ACROSS THE HIERARCHY
+# The flat timing check runs in the layout tool's timer: about three minutes a mode, where the
+# open timer took 39.
+FLAT_TIMER = laypnr -no_init -no_splash -threads 1 -exit
+
 # EQUIVALENCE
 EQ_REF_CMD = gatesyn ref
 EQ_CMD = eqcheck
