@@ -1,4 +1,4 @@
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES := 6
 BUILD := build
@@ -37,8 +37,9 @@ FORCE:
 # when they change, so a stage reruns on new content and never on a new date alone.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new.$$$$; \
+	  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; \
+	  else mv $(1).new.$$$$ $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
 # SYNTHESIS

@@ -66,9 +66,9 @@ FLAT_ENV = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE
   FLAT_SLICE_SPEF_SS=$(FLAT_SLICE_SPEF_SS) FLAT_SLICE_SPEF_FF=$(FLAT_SLICE_SPEF_FF) \
   FLAT_STITCH_SPEF_SS=$(FLAT_STITCH_SPEF_SS) FLAT_STITCH_SPEF_FF=$(FLAT_STITCH_SPEF_FF) \
   FLAT_LIBS_SS="$(call flat_libs,SS)" FLAT_LIBS_FF="$(call flat_libs,FF)"
-# With every wire annotated a functional run took 39 minutes.
-FLAT_TIME_LIMIT := 5400
-FLAT_STA = timeout $(FLAT_TIME_LIMIT) sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
+# A mode takes about three minutes with every wire annotated.
+FLAT_TIME_LIMIT := 1200
+FLAT_STA = timeout $(FLAT_TIME_LIMIT) $(FLAT_TIMER) scripts/flat_timing.tcl
 
 # $(1) run name, $(2) mode, $(3) SDC
 define flat_run

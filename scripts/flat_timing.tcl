@@ -65,20 +65,19 @@ item link [expr {[llength $slices] == 8}] \
   "rpm_top linked flat with [llength $slices] slices of 8, [llength [get_cells -hierarchical *]] instances"
 
 # PARASITICS
-# Each slice takes the same extraction, placed under its instance name. The top's read carries no
-# -name, so that it makes the corner's own set (named after the corner) and the corner times with
-# it. A read with -name into a set that does not exist yet makes a set that no corner uses, and a
-# read without -name replaces the corner's set, so the slices go by name into the top's set.
-# A net that crosses a slice port keeps a single network, and only the part on its driver's side
-# was timed, so the nets joined at each port (spef_stitch.py) are read last and replace both parts.
+# Each slice takes the same extraction, placed under its instance name. Every read goes into the
+# corner's own set, so none carries -name: a read with -name goes to a set that the corner does
+# not time with, and the check below fails if any part is missing. A net that crosses a slice
+# port keeps a single network, and only the part on its driver's side was timed, so the nets
+# joined at each port (spef_stitch.py) are read last and replace both parts.
 set reads {}
 foreach corner $corners {
   lappend reads [list read_spef -corner $corner $env(FLAT_TOP_SPEF_$corner)]
   foreach slice $slices {
-    lappend reads [list read_spef -name $corner -corner $corner -path [get_full_name $slice] \
+    lappend reads [list read_spef -corner $corner -path [get_full_name $slice] \
       $env(FLAT_SLICE_SPEF_$corner)]
   }
-  lappend reads [list read_spef -name $corner -corner $corner $env(FLAT_STITCH_SPEF_$corner)]
+  lappend reads [list read_spef -corner $corner $env(FLAT_STITCH_SPEF_$corner)]
 }
 set warnings 0
 set first ""
