@@ -141,6 +141,48 @@ The project's checks in the same run: SLVT share 0% at both levels, the top's fl
 chains and of the top's 16 (2,669 to 3,289 flops, 46,532 in all, every bit compared), and flat
 timing in both modes all passed.
 
+Flat timing in the layout timer
+-------------------------------
+
+The flat check then moved from the open timer to the layout tool's timer (commits aac640d
+and fc40869), where a mode takes about three minutes instead of 39 and far less memory. That
+timer does not time with a named parasitic set, so every read now goes into the corner's own
+set; with the named reads its parasitics item failed on 434,060 of 488,196 nets, which shows
+the item guarding the reads. ``make checks`` was run again at commit fc40869 on the build of
+the clean-checkout run, and every check passed::
+
+  PASS parasitics: 20 SPEF reads with 0 warnings, 0 loaded drivers unannotated, 0 partly,
+    302 without a load left out, 0 of 488196 SPEF nets short of their wire cap or not found
+  PASS setup_func_SS: worst slack 0.0 ps from u_slice7/u_bank0.held_tag[12]$_DFF_P_/QN to u_scan_lockup14/D
+  note setup_func_SS: worst to an edge-triggered register or macro 40.5 ps from u_slice7/u_req_queue.head_data[23]$_DFF_P_/QN to u_slice7/u_lookup.held_present_q$_DFFE_PP_/D
+  PASS hold_func_SS: worst slack 19.7 ps from u_slice0/u_req_queue.head_data[37]$_DFF_P_/QN to u_slice0/u_walker.g_entry[2].pend_q[41]$_DFF_P_/SI
+  PASS hold_func_FF: worst slack 9.7 ps from u_slice6/u_walker.g_entry[8].valid_q$_SDFFE_PP0P_/QN to u_slice6/u_walker.capture_target[9]$_DFFE_PP_/SI
+  PASS hold_shift_SS: worst slack 5.7 ps from u_regs.access_rdata[14]$_DFFE_PP_/QN to u_apb.apb_prdata[14]$_DFFE_PP_/D
+  PASS hold_shift_FF: worst slack 9.7 ps from u_slice6/u_walker.g_entry[8].valid_q$_SDFFE_PP0P_/QN to u_slice6/u_walker.capture_target[9]$_DFFE_PP_/SI
+
+=========================  ===============  ===============
+Figure                     open timer       layout timer
+=========================  ===============  ===============
+hold, func, FF             +9.7 ps          +9.7 ps
+hold, func, SS             +19.8 ps         +19.7 ps
+hold, shift, SS            +4.7 ps          +5.7 ps
+setup to a flop, func, SS  +43.1 ps         +40.5 ps
+setup, func, FF            +99.5 ps         +93.5 ps
+=========================  ===============  ===============
+
+``make test-checks`` at the same commit and on the same build caught every planted fault::
+
+  slvt_heavy: caught by check_vt_share
+  wide_channel: caught by check_top_floorplan
+  tight_clock: caught by flat_timing
+  ready_without_reset: caught by the four-state run
+  broken_chain: caught by scan_shift
+  broken_top_chain: caught by scan_shift
+  open_lockup: caught by scan_shift
+
+The two timers differ by up to 6 ps on these paths. The layout timer reads the worst path
+between flops as 2.6 ps worse than the slice's own sign-off does.
+
 What was not checked, or is weak:
 
 * The drc deck ran on 517 of the top's 2,584 windows, as sign-off draws them.
@@ -150,4 +192,5 @@ What was not checked, or is weak:
   lack of memory, when it ran beside the two flat runs of ``make signoff``. Run again beside
   the top's sign-off alone, it failed the check as it should (setup -629.9 ps at SS, ``tight_clock:
   caught by flat_timing``).
-* ``make signoff`` runs the two flat runs side by side, which need about 14 GB each.
+* ``make signoff`` itself ran with the open timer for flat timing (commit 570917a). At commit
+  fc40869 only its checks step was run again, on that run's build.
