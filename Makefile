@@ -28,6 +28,7 @@ all: slice-place
 include tools/tools.mk
 -include protocol/model.mk
 -include flow/rpm_top/rules.mk
+-include flow/rpm_top/eco.mk
 
 .PHONY: FORCE
 FORCE:

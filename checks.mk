@@ -58,6 +58,8 @@ FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_RUN)/parasitics/FF.spef
 FLAT_TOP_SPEF_SS ?= $(BUILD)/rpm_top/final/rpm_top.spef
 FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF_SS)
 FLAT_MODES := func shift
+FLAT_SDC_func ?= constraints/rpm_top_func.sdc
+FLAT_SDC_shift ?= constraints/rpm_top_shift.sdc
 FLAT_STITCH_SPEF_SS = $(CHECKS)/stitch/SS.spef
 FLAT_STITCH_SPEF_FF = $(CHECKS)/stitch/FF.spef
 flat_libs = $(call top_cells_at,$(1)) $(TOP_SRAM_LIBS)
@@ -89,7 +91,7 @@ $(CHECKS)/stitch/%.spef: $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(FLAT_SLICE_SP
 
 $(addprefix check-flat-,$(FLAT_MODES)) test-flat-timing: $(FLAT_STITCH_SPEF_SS) $(FLAT_STITCH_SPEF_FF)
 $(addprefix check-flat-,$(FLAT_MODES)): check-flat-%:
-	$(call flat_run,flat_$*,$*,constraints/rpm_top_$*.sdc)
+	$(call flat_run,flat_$*,$*,$(FLAT_SDC_$*))
 
 # The bad input asks for a core clock far faster than the design can meet.
 test-flat-timing:

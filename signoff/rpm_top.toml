@@ -1,4 +1,4 @@
-include = ["signoff/rpm_top.limits.toml", "signoff/rpm_top_bumps.toml"]
+include = ["signoff/rpm_top.limits.toml", "signoff/rpm_top_bumps.toml", "signoff/rpm_top_common.toml"]
 design = "design.json"
 patience = 3
 
@@ -18,71 +18,3 @@ sdc = ["constraints/rpm_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rpm_top_shift.sdc"]
-
-[[macro]]
-name = "rpm_slice"
-lef = "$slice_views/rpm_slice.lef"
-gds = "build/rpm_slice/final/rpm_slice.gds"
-lib = { slow = "$slice_views/rpm_slice_slow.lib", typical = "$slice_views/rpm_slice_typical.lib", fast = "$slice_views/rpm_slice_fast.lib" }
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_mode = 0, scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are made in layout; the RTL joins the top's scan outputs to the slices' chain ends, and layout puts the top's own flops between them"
-
-[[allow]]
-what = "latch"
-names = ["u_scan_lockup*"]
-reason = "lockup latches where a chain leaves a clock tree: out of each slice into the top's flops, and from the clk tree to the apb_pclk tree on chain 0"
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are word aligned, so the byte offset is not decoded, and every writable field lies in bits 1:0"
-
-# CLOCK-DOMAIN CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.access_req", "u_regs.access_ack"]
-reason = "the four-phase request and acknowledge of each APB access, each through two flops of the other domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.access_addr", "u_apb.access_write", "u_apb.access_wdata"]
-reason = "held by the APB front end from the request's rise until the acknowledge, and read on the core side only under the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.access_rdata", "u_regs.access_error"]
-reason = "the core side's read snapshot and error, held until the request falls and taken on the APB side only under the synchronised acknowledge"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["apb_presetn"]
-to = ["u_reset.u_apb_sync.stage"]
-reason = "the APB reset pin, asserted at once and released through two flops of the APB clock"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_reset.top_reset_q"]
-reason = "the core domain's reset state, taken into the APB domain so that an access during a core reset ends with PSLVERR"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_reset.u_core_sync_first.stage"]
-reason = "the core reset pin into the first of two synchroniser flops; that flop also clears lk_req_ready a cycle before the logic enters reset, as the reset rules of the specification ask, so it feeds more than the next flop"
