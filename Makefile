@@ -248,11 +248,12 @@ ci-slice-function:
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_slice
 
 # SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command on each and then the project's own
-# checks. It runs outside CI, and every step runs even after an earlier one fails.
+# Rebuilds both levels and ECO A to GDS, runs the sign-off command on each and then the project's
+# own checks. It runs outside CI, and every step runs even after an earlier one fails.
 # Steps joined by + run side by side: the slice's sign-off beside the top's flow, and the project's
-# checks beside the top's sign-off, so that at most 15 threads run at once.
-SIGNOFF_STEPS := slice-final slice-views signoff-slice+top-final signoff-top+signoff-checks
+# checks beside each sign-off of the top, so that at most 15 threads run at once.
+SIGNOFF_STEPS := slice-final slice-views signoff-slice+top-final eco-a signoff-top+signoff-checks \
+    signoff-eco-a+check-eco-a
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
