@@ -26,6 +26,7 @@ slice-06  walker 12   6 routed, extracted    +32.8     0         +9.7 FF   0    
 slice-07  d583aa9     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       whole sign-off of the slice
 slice-08  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       sign-off after the assertion guard
 slice-09  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       make signoff at 570917a, clean
+slice-10  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       make signoff at df38bdd, new machine
 ========  ==========  =====================  ========  ========  ========  ========  =====  ==========  ===============================
 
 The stub is a stand-in with the slice's ports and eight macros, used to build the flow
@@ -61,7 +62,22 @@ top-06    d583aa9                     sign-off    +30.0     0         -16.2 sh  
 top-07    327c890                     6 + ECO     0.0 l     0         +5.1 sh   6         0      not read    scan chains, 6.4 um straps, hold ECO
 top-08    327c890                     sign-off    0.0 l     0         +10.4 FF  16        0      195,396     whole sign-off: OPEN (ir)
 top-09    327c890                     sign-off    0.0 l     0         +9.3 sh   6         0      195,403     make signoff at 570917a: PASS
+top-10    327c890                     sign-off    0.0 l     0         +9.3 sh   6         0      195,403     make signoff at df38bdd: PASS
 ========  ==========================  ==========  ========  ========  ========  ========  =====  ==========  ===============================
+
+ECOs
+----
+
+Each row is one ECO script on the routed top and the whole sign-off run of its result, with the
+change's own configuration. Timing is the sign-off's, worst of both modes; the lookup figures
+are the layout timer's, on the same wires. Changed instances are the sign-off's count of cells
+added, removed, resized and moved.
+
+=========  ==========  ==================  ========  ========  ========  ===========  ===============================
+Run        Start       Result              WNS (ps)  Hold      Lookup    Changed      Record
+=========  ==========  ==================  ========  ========  ========  ===========  ===============================
+eco-a-01   top-10      sign-off PASS       0.0 l     +5.4 sh   +7.5      1,091        lookup budgets at 65%
+=========  ==========  ==================  ========  ========  ========  ===========  ===============================
 
 Function checks
 ---------------
