@@ -24,3 +24,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# The slice outline at RTL freeze, at 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 23952

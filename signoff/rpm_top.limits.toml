@@ -59,3 +59,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lookup_rate"
 min = 3.96
+
+# The die outline at RTL freeze: eight slices at 53% utilization, channels of at most 12 um,
+# and the top's strips (674.192 x 371.960 um).
+[[goal]]
+figure = "die_area_um2"
+max = 250773
