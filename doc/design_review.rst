@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before any design work, from the requirements and the plan alone.
 Concrete cases were worked through it, and only faults shown with a failing case were reported.
 A second review of the plan added five more cases (R2-1 to R2-5). Each fault below held for the
-plan, and the specification was changed as shown.
+plan, and the specification was changed as shown. R3-1 was found in a review of the RTL after the
+base was signed off, and fixed in the RTL.
 
 The column Covered by names the testbench run, model or layout run that covers each row. Testbench
 runs are named by their test (``test=walk`` and so on). The two Murphi models (``make model``) are
@@ -77,7 +78,8 @@ models by ``make model``. DR-7 is shown by the placed timing in run record top-0
      - ``lk_req_ready`` is still high in the first cycle of a core reset, so a request taken in
        that cycle is lost.
      - medium
-     - Ready is cleared from the first stage of the reset synchroniser.
+     - Ready is cleared at the edge at which the reset registers fall. First made by clearing
+       it from the synchroniser's first stage; R3-1 moved the clear to the second stage.
      - Testbench assertion that no handshake completes while the logic behind the port is in
        reset, in ``test=core_reset`` with ``lk_req_valid`` held high through reset entry.
      - passes
@@ -152,6 +154,24 @@ models by ``make model``. DR-7 is shown by the placed timing in run record top-0
        counted apart, so the walk still waits for them.
      - ``test=walk`` with an evict just after the send and lookups before and after the credit.
        Message model with the old rule, which must fail.
+     - passes
+
+   * - R3-1
+     - ``rst_n`` is asynchronous at the pin. The first flop that samples it also drove
+       ``lookup_allow``, the synchronous clear of the four ready registers. When ``rst_n`` changes
+       near a clock edge the first stage may go metastable, and five flops then sample it through
+       different paths: the second stage can take the new value while a ready register takes the
+       old one, so ``lk_req_ready`` can stay high in a cycle in which the logic behind it is in
+       reset.
+     - medium
+     - A plain two-flop synchroniser (``u_core_sync``) whose first stage feeds only the second.
+       The second stage clears the ready registers and feeds the reset registers, so ready falls
+       at the same edge as the reset registers (specification, Resets, clock muxes and
+       wrappers).
+     - The sign-off's crossings check, which now takes ``rst_n`` under the reset scheme and
+       verifies that the pin reaches only a synchroniser chain whose first stage feeds nothing
+       but the second. ``test=core_reset`` and the other reset runs with the bench's bound moved
+       to the third edge.
      - passes
 
 Checked and found to hold

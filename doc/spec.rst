@@ -332,9 +332,16 @@ Resets, clock muxes and wrappers
 
 ``rst_n`` is synchronised by ``rpm_sync`` (two flops) in the core clock domain and
 ``apb_presetn`` in the APB domain. The core reset reaches each slice through a register of its
-own. ``lk_req_ready`` is cleared from the first synchroniser stage, so it is low in every cycle
-in which the logic behind it is in reset. In shift mode the synchronised resets are held
-inactive.
+own. The synchroniser's first stage feeds its second stage and nothing else, so that a first
+stage that goes metastable as ``rst_n`` changes near a clock edge is sampled by one flop alone.
+The second stage feeds the reset registers of the top logic and of each slice, and the
+synchronous clear of the lookup ready registers. The ready registers therefore clear at the same
+clock edge as the reset registers fall, the third edge after ``rst_n`` falls, and
+``lk_req_ready`` is low in every cycle in which the logic behind it is in reset, with no cycle to
+spare. This form was chosen over ready registers cleared asynchronously by ``rst_n``, because no
+ASAP7 scan flop has an asynchronous clear, and it keeps the entry into reset three cycles long.
+A lookup accepted in the cycle before the reset registers fall is in flight and dropped with the
+others. In shift mode the synchronised resets are held inactive.
 
 ``rpm_clock_mux`` selects the core clock (``scan_mode ? scan_clk : clk``) and the APB clock
 (``scan_mode ? scan_clk : apb_pclk``). The slices get the muxed core clock. The other wrappers
@@ -428,8 +435,9 @@ reset accepts, are in the Interface specification.
      - Core clock domain (top logic, registers, slices)
      - APB domain (front end)
    * - ``rst_n`` alone
-     - ``lk_req_ready`` falls from the first synchroniser stage. The top logic resets from the
-       second stage and each slice one cycle later. Queues, FIFOs, walkers, credit counters and
+     - ``lk_req_ready`` falls at the third clock edge after ``rst_n`` falls, the edge at which
+       the reset registers behind the two-flop synchroniser fall, so the top logic and each slice
+       are in reset from the next cycle on. Queues, FIFOs, walkers, credit counters and
        registers return to their reset values, and lookups and notifications in flight are
        dropped. The invalidation counter is 16 and the controller holds no notification credit.
        After the reset each slice clears its tag macros, one set a cycle (256 cycles), and

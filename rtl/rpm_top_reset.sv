@@ -14,8 +14,7 @@ module rpm_top_reset (
   output logic       apb_rst_n
 );
 
-  logic       core_first;
-  logic       core_second;
+  logic       core_synced;
   logic       apb_synced;
   logic       top_reset_q;
   logic [7:0] slice_reset_q;
@@ -23,28 +22,21 @@ module rpm_top_reset (
   logic       init_all_q;
 
   // CORE RESET SYNCHRONISER
-  // Two single-stage instances, so that the first stage can clear lk_req_ready before the
-  // reset reaches the logic behind it.
+  // Two flops, the first of which feeds only the second, so that a metastable first stage is seen by
+  // one flop alone. The second stage clears the lookup ready registers and feeds the reset registers,
+  // which put the logic behind the ports into reset from the same clock edge.
   rpm_sync #(
-    .STAGES (1)
-  ) u_core_sync_first (
+    .STAGES (2)
+  ) u_core_sync (
     .clk (clk),
     .d   (rst_n),
-    .q   (core_first)
-  );
-
-  rpm_sync #(
-    .STAGES (1)
-  ) u_core_sync_second (
-    .clk (clk),
-    .d   (core_first),
-    .q   (core_second)
+    .q   (core_synced)
   );
 
   // RESET DISTRIBUTION
   always_ff @(posedge clk) begin
-    top_reset_q <= core_second;
-    slice_reset_q <= {8{core_second}};
+    top_reset_q <= core_synced;
+    slice_reset_q <= {8{core_synced}};
   end
 
   // Shift mode holds every synchronised reset inactive.
@@ -66,9 +58,10 @@ module rpm_top_reset (
   assign init_all = init_all_q;
 
   // LOOKUP READY ENABLE
-  // init_all_q falls only when the reset reaches it, three cycles after the first stage,
-  // so every stage on the way is in the term.
-  assign lookup_allow = (core_first | scan_mode) & (core_second | scan_mode) & core_rst_n & init_all_q;
+  // The ready registers clear at the edge at which the reset registers fall, so lk_req_ready is low in
+  // every cycle in which the logic behind it is in reset. init_all_q falls only when the reset reaches
+  // it, a cycle later, so the synchroniser and the reset register are both in the term.
+  assign lookup_allow = (core_synced | scan_mode) & core_rst_n & init_all_q;
 
   // APB RESET SYNCHRONISER
   rpm_sync #(

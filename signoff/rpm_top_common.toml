@@ -60,8 +60,8 @@ from = ["u_reset.top_reset_q"]
 reason = "the core domain's reset state, taken into the APB domain so that an access during a core reset ends with PSLVERR"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_reset.u_core_sync_first.stage"]
-reason = "the core reset pin into the first of two synchroniser flops; that flop also clears lk_req_ready a cycle before the logic enters reset, as the reset rules of the specification ask, so it feeds more than the next flop"
+to = ["u_reset.u_core_sync.stage"]
+reason = "the core reset pin, asynchronous, into a two-flop synchroniser whose first stage feeds only the second; the second stage clears the lookup ready registers and feeds the reset registers"

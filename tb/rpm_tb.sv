@@ -22,6 +22,10 @@ module rpm_tb;
   localparam bit [11:0] REG_INV_COUNT = 12'h020;
   localparam bit [11:0] REG_ERROR_LOG = 12'h024;
   localparam bit [31:0] ID_VALUE = 32'h5250_4D01;
+  // The logic behind the ports enters a core reset at the third clock edge after rst_n falls: two
+  // synchroniser flops and the reset register (specification, Resets). lk_req_ready must be low from
+  // that cycle on, and a lookup taken before it is in flight and dropped.
+  localparam int LOGIC_RESET_CYCLES = 3;
 
   // CLOCKS AND RESETS
   real period_ns = 0.889;
@@ -309,7 +313,7 @@ module rpm_tb;
 
   // RESET WINDOWS (cycles counted from the pin)
   function automatic bit ready_must_be_low(longint c);
-    if (c < reset_low + 2) return 1'b0;
+    if (c < reset_low + LOGIC_RESET_CYCLES) return 1'b0;
     if (reset_high < 0) return 1'b1;
     return c <= reset_high + 257;
   endfunction
@@ -851,7 +855,7 @@ module rpm_tb;
       last_note_credit = cyc;
     end
 
-    if (cyc == reset_low + 2) orphan_pending();
+    if (cyc == reset_low + LOGIC_RESET_CYCLES) orphan_pending();
     if (cyc == reset_high) drop_orphans();
 
     // lost responses

@@ -53,7 +53,7 @@ set column_x [lmap inst [lrange $slices 0 3] {lindex [centre $inst] 0}]
 # A first stage feeds its second stage and nothing else, so the second follows it on the chain.
 # Instance names keep the netlist's escaped brackets.
 proc second_stage { name } {
-  foreach {first second} {{.stage\[0\]} {.stage\[1\]} u_core_sync_first.stage u_core_sync_second.stage} {
+  foreach {first second} {{.stage\[0\]} {.stage\[1\]}} {
     if {[string first $first $name] >= 0} {
       return [string map [list $first $second] $name]
     }
@@ -62,7 +62,7 @@ proc second_stage { name } {
 }
 
 proc is_second_stage { name } {
-  return [expr {[string first {.stage\[1\]} $name] >= 0 || [string first u_core_sync_second.stage $name] >= 0}]
+  return [expr {[string first {.stage\[1\]} $name] >= 0}]
 }
 
 proc pair_stages { order } {
