@@ -28,31 +28,43 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # ENDPOINTS
 # Hold endpoints under the margin in either mode, at either corner.
 set margin $::env(ECO_HOLD_MARGIN)
-set endpoints {}
-foreach sdc [list $::env(TOP_SDC_FILE) $::env(TOP_SHIFT_SDC_FILE)] {
-  use_mode $sdc
-  foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $margin] {
-      set pin [get_full_name [get_property $path endpoint]]
-      utl::info FLW 740 [format "%s %s: hold slack %.1f ps at %s" [file tail $sdc] $corner [get_property $path slack] $pin]
-      lappend endpoints $pin
+proc hold_endpoints { margin } {
+  set endpoints {}
+  foreach sdc [list $::env(TOP_SDC_FILE) $::env(TOP_SHIFT_SDC_FILE)] {
+    use_mode $sdc
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -slack_max $margin] {
+        set pin [get_full_name [get_property $path endpoint]]
+        utl::info FLW 740 [format "%s %s: hold slack %.1f ps at %s" [file tail $sdc] $corner [get_property $path slack] $pin]
+        lappend endpoints $pin
+      }
     }
   }
+  use_mode $::env(TOP_SDC_FILE)
+  return [lsort -unique $endpoints]
 }
-set endpoints [lsort -unique $endpoints]
+set endpoints [hold_endpoints $margin]
 if { [llength $endpoints] > $::env(ECO_HOLD_LIMIT) } {
   utl::error FLW 741 "[llength $endpoints] hold endpoints under $margin ps, more than an ECO should mend"
 }
 
 # BUFFERS
-# One buffer before each such endpoint, on its own net, beside the endpoint's register.
+# One buffer before each such endpoint, on its own net, beside the endpoint's register. An endpoint that
+# still misses gets another in the next round, up to ECO_HOLD_ROUNDS. The new nets are timed without
+# wires until they are routed, which only adds hold.
 set index 0
-foreach pin $endpoints {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-  set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(ECO_HOLD_CELL) -location $location \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
+for { set round 0 } { $round < $::env(ECO_HOLD_ROUNDS) && [llength $endpoints] > 0 } { incr round } {
+  foreach pin $endpoints {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(ECO_HOLD_CELL) -location $location \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+  set endpoints [hold_endpoints $margin]
+}
+if { [llength $endpoints] > 0 } {
+  utl::warn FLW 744 "[llength $endpoints] hold endpoints still under $margin ps after $::env(ECO_HOLD_ROUNDS) rounds"
 }
 source $::env(TOP_REGIONS_TCL)
 detailed_placement
@@ -79,7 +91,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 742 "[llength $endpoints] hold buffers; [dict size $touched] nets to route again"
+utl::info FLW 742 "$index hold buffers; [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1

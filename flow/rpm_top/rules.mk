@@ -161,7 +161,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/rpm_top/final_pre.tc
 # from which the flow's final report and GDS steps run as usual.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/rpm_top/eco
 TOP_ECO = ECO_RESULTS=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=5 ECO_HOLD_LIMIT=100 \
-    ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_SLEW_MARGIN=10
+    ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_ROUNDS=4 ECO_SLEW_MARGIN=10
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/rpm_top/eco_route.tcl flow/rpm_top/modes.tcl
 	mkdir -p $(@D)
