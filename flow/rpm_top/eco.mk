@@ -13,7 +13,8 @@ $(ECO_A_SDC): constraints/rpm_top_func.sdc eco/eco_a/lookup_budget.patch
 	mkdir -p $(@D)
 	patch --quiet -o - constraints/rpm_top_func.sdc eco/eco_a/lookup_budget.patch > $@
 
-$(ECO_A_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_A_SDC) flow/rpm_top/eco_a.tcl flow/rpm_top/modes.tcl
+$(ECO_A_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_A_SDC) flow/rpm_top/eco_a.tcl \
+    flow/rpm_top/eco_paths.tcl flow/rpm_top/modes.tcl
 	mkdir -p $(@D)
 	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/eco_a.tcl RUN_LOG_NAME_STEM=eco_a $(ECO_A)
 	cp $(ECO_A_SDC) $(ECO_A_RESULTS)/6_1_fill.sdc
