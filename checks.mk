@@ -14,8 +14,8 @@ CHECK_TIME_LIMIT := 2400
 
 .PHONY: checks test-checks
 checks: check-vt check-top-floorplan check-flat-timing check-four-state check-scan-shift check-scan-shift-top
-test-checks: test-check-vt test-check-top-floorplan test-flat-timing test-four-state test-scan-shift \
-  test-scan-shift-top
+test-checks: test-check-vt test-check-top-floorplan test-check-top-floorplan-east test-check-eco-b-pin-order test-flat-timing \
+  test-four-state test-scan-shift test-scan-shift-top
 
 # THRESHOLD MIX
 .PHONY: check-vt check-vt-slice check-vt-top test-check-vt
@@ -35,9 +35,10 @@ test-check-vt:
 
 # TOP FLOORPLAN
 # The slice outline is the abstract that the top was placed with.
-.PHONY: check-top-floorplan test-check-top-floorplan
+.PHONY: check-top-floorplan test-check-top-floorplan test-check-top-floorplan-east
+CHECK_CHANNEL_EDGE ?= south
 check-top-floorplan:
-	python3 scripts/check_top_floorplan.py $(CHECK_TOP_DEF) $(CHECK_SLICE_LEF)
+	python3 scripts/check_top_floorplan.py --channel-edge $(CHECK_CHANNEL_EDGE) $(CHECK_TOP_DEF) $(CHECK_SLICE_LEF)
 
 test-check-top-floorplan:
 	@mkdir -p $(CHECKS)/tests
@@ -45,6 +46,19 @@ test-check-top-floorplan:
 	  > $(CHECKS)/tests/wide_channel.out; test $$? -eq 1
 	grep FAIL $(CHECKS)/tests/wide_channel.out | diff - tests/cases/wide_channel.expected
 	@echo "wide_channel: caught by check_top_floorplan"
+
+# With the channel pins on the east edge (ECO B), the south-edge case must fail as well as a
+# broken order along the east edge.
+test-check-top-floorplan-east:
+	@mkdir -p $(CHECKS)/tests
+	python3 scripts/check_top_floorplan.py --channel-edge east tests/cases/wide_channel.def $(CHECK_SLICE_LEF) \
+	  > $(CHECKS)/tests/wide_channel_east.out; test $$? -eq 1
+	grep FAIL $(CHECKS)/tests/wide_channel_east.out | diff - tests/cases/wide_channel_east.expected
+	@echo "wide_channel_east: caught by check_top_floorplan --channel-edge east"
+	python3 scripts/check_top_floorplan.py --channel-edge east tests/cases/east_order.def $(CHECK_SLICE_LEF) \
+	  > $(CHECKS)/tests/east_order.out; test $$? -eq 1
+	grep FAIL $(CHECKS)/tests/east_order.out | diff - tests/cases/east_order.expected
+	@echo "east_order: caught by check_top_floorplan --channel-edge east"
 
 # FLAT TIMING
 # The top's netlist with every slice's netlist linked in place, each level with its own SPEF,

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import argparse
 import re
 import sys
 from fnmatch import fnmatch
@@ -13,12 +14,34 @@ MIDDLE_SHARE = 0.5          # lookup pins within this centred share of the north
 
 # Edge rules, first match binds. Slice instance u_sliceN sits in row N // 4, column N % 4,
 # row 0 on the north side and column 0 on the west side.
-PIN_RULES = [
-    ("lookup_pins", ["lk_*"], "north", "middle"),
-    ("channel_pins", ["dc_*"], "south", "east half"),
-    ("west_pins", ["apb_*", "scan_*", "clk", "rst_n"], "west", None),
-]
+CHANNEL_PATTERNS = ["dc_*"]
+CHANNEL_EDGES = {"south": "east half", "east": "clear of the slices"}
 SUPPLIES = ("VDD", "VSS")
+
+# DEF 5.8 pin statement keywords
+PIN_KEYWORDS = {
+    "NET", "SPECIAL", "DIRECTION", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "USE",
+    "ANTENNAPINPARTIALMETALAREA", "ANTENNAPINPARTIALMETALSIDEAREA", "ANTENNAPINPARTIALCUTAREA",
+    "ANTENNAPINDIFFAREA", "ANTENNAMODEL", "ANTENNAPINGATEAREA", "ANTENNAPINMAXAREACAR",
+    "ANTENNAPINMAXSIDEAREACAR", "ANTENNAPINMAXCUTCAR", "PORT", "LAYER", "POLYGON", "VIA",
+    "COVER", "FIXED", "PLACED",
+}
+DIRECTIONS = ("INPUT", "OUTPUT", "INOUT", "FEEDTHRU")
+LAYER_SHAPE = re.compile(r"\+\s*LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+(?:SPACING|DESIGNRULEWIDTH)\s+\d+)?"
+                         r"\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(F?[NSEW])\b")
+
+
+def pin_rules(channel_edge):
+    return [
+        ("lookup_pins", ["lk_*"], "north", "middle"),
+        ("channel_pins", CHANNEL_PATTERNS, channel_edge, CHANNEL_EDGES[channel_edge]),
+        ("west_pins", ["apb_*", "scan_*", "clk", "rst_n"], "west", None),
+    ]
+
+
+def matches(name, patterns):
+    return any(fnmatch(name.split("[")[0], p) or fnmatch(name, p) for p in patterns)
 
 
 def statements(text, section):
@@ -29,15 +52,70 @@ def statements(text, section):
     return int(match.group(1)), items
 
 
-def read_def(path, problems):
-    text = open(path).read()
+def read_units(text, problems):
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not units or not die:
         problems.append("no UNITS or DIEAREA line")
-        return None
+        return None, None
     scale = float(units.group(1))
-    design = {"die": [int(v) / scale for v in die.groups()], "slices": {}, "pins": {}}
+    return scale, [int(v) / scale for v in die.groups()]
+
+
+def read_port(name, text, scale, problems):
+    shapes = [(m.group(1), [int(v) / scale for v in m.groups()[1:]]) for m in LAYER_SHAPE.finditer(text)]
+    places = PLACEMENT.findall(text)
+    if len(shapes) != len(re.findall(r"\+\s*LAYER\b", text)):
+        problems.append("%s: a LAYER shape not read" % name)
+    if len(places) != len(re.findall(r"\+\s*(?:PLACED|FIXED|COVER)\b", text)):
+        problems.append("%s: a placement not read" % name)
+    if len(places) > 1:
+        problems.append("%s: %d placements in one port" % (name, len(places)))
+    if not places:
+        return {"at": None, "orient": None, "shapes": shapes}
+    x, y, orient = places[0]
+    return {"at": (int(x) / scale, int(y) / scale), "orient": orient, "shapes": shapes}
+
+
+def read_pins(text, scale, problems):
+    count, items = statements(text, "PINS")
+    if items is None:
+        problems.append("no PINS section")
+        return None
+    pins = {}
+    for item in items:
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s", item)
+        if not match:
+            problems.append("pin line not read: %s" % item.splitlines()[0][:60])
+            continue
+        name = match.group(1)
+        unknown = sorted(set(re.findall(r"\+\s*(\S+)", item)) - PIN_KEYWORDS)
+        if unknown:
+            problems.append("%s: + %s not read" % (name, " + ".join(unknown)))
+            continue
+        if re.search(r"\+\s*(POLYGON|VIA)\b", item):
+            problems.append("%s: POLYGON and VIA shapes are not read" % name)
+            continue
+        direction = re.search(r"\+\s*DIRECTION\s+(\S+)", item)
+        if direction and direction.group(1) not in DIRECTIONS:
+            problems.append("%s: DIRECTION %s not read" % (name, direction.group(1)))
+            continue
+        parts = re.split(r"\+\s*PORT\b", item)
+        ports = [read_port(name, part, scale, problems) for part in (parts[1:] if len(parts) > 1 else parts)]
+        placed = [port for port in ports if port["at"]]
+        pins[name] = {"direction": direction.group(1) if direction else None, "ports": ports,
+                      "at": placed[0]["at"] if placed else None}
+    if len(pins) != count:
+        problems.append("PINS gives %d, %d read" % (count, len(pins)))
+    return pins
+
+
+def read_def(path, problems):
+    text = open(path).read()
+    scale, die = read_units(text, problems)
+    if scale is None:
+        return None
+    design = {"die": die, "slices": {}, "pins": {}}
 
     count, items = statements(text, "COMPONENTS")
     if items is None:
@@ -56,19 +134,9 @@ def read_def(path, problems):
             continue
         design["slices"][match.group(1)] = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
 
-    count, items = statements(text, "PINS")
-    if items is None:
-        problems.append("no PINS section")
+    design["pins"] = read_pins(text, scale, problems)
+    if design["pins"] is None:
         return None
-    for item in items:
-        match = re.match(r"-\s+(\S+)\s+\+\s+NET", item)
-        if not match:
-            problems.append("pin line not read: %s" % item.splitlines()[0][:60])
-            continue
-        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", item)
-        design["pins"][match.group(1)] = (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None
-    if len(design["pins"]) != count:
-        problems.append("PINS gives %d, %d read" % (count, len(design["pins"])))
     return design
 
 
@@ -141,30 +209,44 @@ def check_slices(design, outline, report):
 
 def side_of(x, y, die):
     lx, ly, ux, uy = die
-    if abs(y - uy) <= EDGE_TOLERANCE:
-        return "north"
-    if abs(y - ly) <= EDGE_TOLERANCE:
-        return "south"
-    if abs(x - lx) <= EDGE_TOLERANCE:
-        return "west"
-    if abs(x - ux) <= EDGE_TOLERANCE:
-        return "east"
-    return "inside"
+    distances = [("north", abs(y - uy)), ("south", abs(y - ly)), ("west", abs(x - lx)), ("east", abs(x - ux))]
+
+    # A pin near a corner is within the tolerance of two edges, so it takes the nearer one.
+    side, distance = min(distances, key=lambda entry: entry[1])
+    return side if distance <= EDGE_TOLERANCE else "inside"
 
 
-def check_pins(design, report):
+def y_extent(pin):
+    port = pin["ports"][0]
+    spans = []
+    for layer, (x1, y1, x2, y2) in port["shapes"]:
+        spans.append({"N": (y1, y2), "FN": (y1, y2), "S": (-y2, -y1), "FS": (-y2, -y1),
+                      "W": (x1, x2), "FE": (x1, x2), "E": (-x2, -x1), "FW": (-x2, -x1)}[port["orient"]])
+    if not spans:
+        return None
+    y = port["at"][1]
+    return y + min(s[0] for s in spans), y + max(s[1] for s in spans)
+
+
+def slice_rows(design, outline):
+    return sorted({(place[1], place[1] + outline[1]) for place in design["slices"].values()})
+
+
+def check_pins(design, outline, channel_edge, report):
     lx, ly, ux, uy = design["die"]
     width = ux - lx
     centre = (lx + ux) / 2.0
+    rows = slice_rows(design, outline)
     signals = {n: p for n, p in design["pins"].items() if n not in SUPPLIES}
-    for label, patterns, edge, part in PIN_RULES:
-        names = sorted(n for n in signals if any(fnmatch(n.split("[")[0], p) for p in patterns))
+    rules = pin_rules(channel_edge)
+    for label, patterns, edge, part in rules:
+        names = sorted(n for n in signals if matches(n, patterns))
         if not names:
             report.item(label, False, "no pin matches %s" % " ".join(patterns))
             continue
         wrong = []
         for name in names:
-            location = signals[name]
+            location = signals[name]["at"]
             if location is None:
                 wrong.append("%s unplaced" % name)
                 continue
@@ -176,43 +258,124 @@ def check_pins(design, report):
                 wrong.append("%s at x %.1f, outside the middle %.0f%% of the edge" % (name, x, 100 * MIDDLE_SHARE))
             elif part == "east half" and x < centre:
                 wrong.append("%s at x %.1f, west of the centre %.1f" % (name, x, centre))
-        xs = [signals[n][0] for n in names if signals[n]]
-        ys = [signals[n][1] for n in names if signals[n]]
-        span = ("x %.1f to %.1f" % (min(xs), max(xs))) if edge in ("north", "south") else \
+            elif part == "clear of the slices":
+                wrong.extend(clearance(name, signals[name], rows))
+        xs = [signals[n]["at"][0] for n in names if signals[n]["at"]]
+        ys = [signals[n]["at"][1] for n in names if signals[n]["at"]]
+        span = "no pin placed" if not xs else \
+               ("x %.1f to %.1f" % (min(xs), max(xs))) if edge in ("north", "south") else \
                ("y %.1f to %.1f" % (min(ys), max(ys)))
         detail = "%d of %d pins misplaced: %s" % (len(wrong), len(names), "; ".join(wrong[:4])) if wrong else \
                  "%d pins on the %s edge%s, %s" % (len(names), edge, ", " + part if part else "", span)
         report.item(label, not wrong, detail)
+        if label == "channel_pins" and edge == "east":
+            check_channel_order(design, names, report)
 
-    ruled = {n for n in signals if any(fnmatch(n.split("[")[0], p) for _, patterns, _, _ in PIN_RULES for p in patterns)}
+    ruled = {n for n in signals if any(matches(n, patterns) for _, patterns, _, _ in rules)}
     stray = sorted(set(signals) - ruled)
     report.item("other_pins", not stray, "every signal pin has an edge rule" if not stray else
                 "pins with no edge rule: %s" % ", ".join(stray[:6]))
 
 
+def clearance(name, pin, rows):
+    if len(pin["ports"]) != 1:
+        return ["%s has %d ports" % (name, len(pin["ports"]))]
+    extent = y_extent(pin)
+    if extent is None:
+        return ["%s has no LAYER shape" % name]
+    low, high = extent
+    beside = [row for row in rows if low < row[1] and high > row[0]]
+    return ["%s at y %.3f to %.3f, beside a slice row (y %.3f to %.3f)" % (name, low, high, beside[0][0], beside[0][1])] \
+        if beside else []
+
+
+def check_channel_order(design, names, report):
+    pins = design["pins"]
+    off = [n for n in names if not pins[n]["at"] or side_of(pins[n]["at"][0], pins[n]["at"][1], design["die"]) != "east"]
+    if off:
+        report.item("channel_order", False, "not judged, %d of %d pins are not placed on the east edge"
+                    % (len(off), len(names)))
+        return
+    along = sorted(names, key=lambda n: pins[n]["at"][1])
+    problems = []
+
+    # POSITIONS
+    for first, second in zip(along, along[1:]):
+        if pins[first]["at"][1] == pins[second]["at"][1]:
+            problems.append("%s and %s both at y %.3f" % (first, second, pins[first]["at"][1]))
+
+    # DIRECTION GROUPS
+    for name in along:
+        if pins[name]["direction"] is None:
+            problems.append("%s has no DIRECTION" % name)
+        elif pins[name]["direction"] not in ("INPUT", "OUTPUT"):
+            problems.append("%s is %s" % (name, pins[name]["direction"]))
+    runs = []
+    for name in along:
+        direction = pins[name]["direction"]
+        if direction not in ("INPUT", "OUTPUT"):
+            continue
+        if runs and runs[-1][0] == direction:
+            runs[-1][2] = name
+        else:
+            runs.append([direction, name, name])
+    for direction in ("OUTPUT", "INPUT"):
+        own = [run for run in runs if run[0] == direction]
+        if len(own) > 1:
+            problems.append("%s pins in %d runs (%s)" % (direction, len(own), ", ".join(
+                "y %.3f to %.3f" % (pins[run[1]]["at"][1], pins[run[2]]["at"][1]) for run in own)))
+
+    # BUS BITS
+    buses = {}
+    for position, name in enumerate(along):
+        bit = re.match(r"(.+)\[(\d+)\]$", name)
+        if bit:
+            buses.setdefault(bit.group(1), []).append((position, int(bit.group(2)), name))
+    senses = []
+    for bus, bits in sorted(buses.items()):
+        step = 1 if len(bits) < 2 or bits[1][1] > bits[0][1] else -1
+        senses.append("%s %s" % (bus, "ascending" if step == 1 else "descending"))
+        for (position, index, name), (next_position, next_index, next_name) in zip(bits, bits[1:]):
+            if next_index != index + step:
+                problems.append("%s follows %s" % (next_name, name))
+                break
+            if next_position != position + 1:
+                problems.append("%s between %s and %s" % (along[position + 1], name, next_name))
+                break
+
+    order = ", then ".join("%s y %.3f to %.3f" % (run[0], pins[run[1]]["at"][1], pins[run[2]]["at"][1])
+                           for run in runs)
+    report.item("channel_order", not problems, "; ".join(problems[:6]) if problems else
+                "%s, %s without gaps" % (order, " and ".join(senses) if senses else "no buses"))
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_top_floorplan.py TOP.def SLICE.lef")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("top_def")
+    parser.add_argument("slice_lef")
+    parser.add_argument("--channel-edge", choices=sorted(CHANNEL_EDGES), default="south",
+                        help="edge of the dc_* pins (east also checks their grouping and bit order)")
+    args = parser.parse_args()
     report = Report()
     problems = []
     design = None
     outline = None
     try:
-        design = read_def(sys.argv[1], problems)
+        design = read_def(args.top_def, problems)
     except OSError as error:
         problems.append(str(error))
     try:
-        outline = read_outline(sys.argv[2])
+        outline = read_outline(args.slice_lef)
         if outline is None:
-            problems.append("no SIZE in %s" % sys.argv[2])
+            problems.append("no SIZE in %s" % args.slice_lef)
     except OSError as error:
         problems.append(str(error))
     report.item("read", not problems, "; ".join(problems[:4]) if problems else
                 "%d slices and %d pins in %s, slice outline %.3f x %.3f um"
-                % (len(design["slices"]), len(design["pins"]), sys.argv[1], outline[0], outline[1]))
+                % (len(design["slices"]), len(design["pins"]), args.top_def, outline[0], outline[1]))
     if design and outline:
         check_slices(design, outline, report)
-        check_pins(design, report)
+        check_pins(design, outline, args.channel_edge, report)
     if report.failed:
         print("check_top_floorplan: FAIL (%s)" % ", ".join(report.failed))
         sys.exit(1)

@@ -49,3 +49,77 @@ check-eco-a:
 .PHONY: signoff-eco-a
 signoff-eco-a:
 	signoff run signoff/rpm_top_eco_a.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_top_eco_a
+
+# ECO B
+# The DRAM-cache channel's pins move to the east edge at 50%. Like ECO A, it starts from the signed-off
+# base database with its own constraints, and writes a flow variant of its own.
+ECO_B_BUILD = build/rpm_top_eco_b
+ECO_B_SDC = $(ECO_B_BUILD)/constraints/rpm_top_func.sdc
+ECO_B_RESULTS = $(TOP_BUILD)/results/asap7/rpm_top/eco_b
+ECO_B_FINAL = $(ECO_B_BUILD)/final
+ECO_B = FLOW_VARIANT=eco_b ECO_RESULTS=$(CURDIR)/$(ECO_B_RESULTS) ECO_START_DB=../eco/6_final.odb \
+    ECO_START_SDC=../eco/6_final.sdc ECO_SDC_FILE=$(ECO_B_SDC) ECO_SETUP_TARGET=8 ECO_HOLD_TARGET=8 \
+    ECO_PIN_LAYER=M4 ECO_PIN_FIRST_Y=1.0 ECO_PIN_STEP=0.24 ECO_PIN_LENGTH=0.084 ECO_PIN_WIDTH=0.024 \
+    ECO_REPEATER_CELL=BUFx4_ASAP7_75t_L ECO_REPEATER_SPACING=60
+
+$(ECO_B_SDC): constraints/rpm_top_func.sdc eco/eco_b/channel_budget.patch
+	mkdir -p $(@D)
+	patch --quiet -o - constraints/rpm_top_func.sdc eco/eco_b/channel_budget.patch > $@
+
+$(ECO_B_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_B_SDC) flow/rpm_top/eco_b.tcl \
+    flow/rpm_top/eco_paths.tcl flow/rpm_top/modes.tcl
+	mkdir -p $(@D)
+	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/eco_b.tcl RUN_LOG_NAME_STEM=eco_b $(ECO_B)
+	cp $(ECO_B_SDC) $(ECO_B_RESULTS)/6_1_fill.sdc
+	cp $(ECO_B_SDC) $(ECO_B_RESULTS)/6_final.sdc
+
+$(ECO_B_RESULTS)/6_final.odb: $(ECO_B_RESULTS)/6_1_fill.odb
+	$(TOP_BACKEND) FLOW_VARIANT=eco_b do-6_report do-gds
+
+ECO_B_FINAL_FILES = $(addprefix $(ECO_B_FINAL)/rpm_top,.def .gds .v .spef)
+$(ECO_B_FINAL_FILES) &: $(ECO_B_RESULTS)/6_final.odb
+	mkdir -p $(ECO_B_FINAL)
+	$(foreach suffix,def gds v spef,cp $(ECO_B_RESULTS)/6_final.$(suffix) $(ECO_B_FINAL)/rpm_top.$(suffix);)
+
+$(ECO_B_BUILD)/routed.png: $(ECO_B_FINAL)/rpm_top.def flow/rpm_top/image.tcl
+	PLACED_DEF=$< IMAGE=$@ TOP_SLICE_LEF=$(TOP_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(TOP_THREADS) flow/rpm_top/image.tcl
+
+.PHONY: eco-b
+eco-b: $(ECO_B_FINAL_FILES) $(ECO_B_BUILD)/routed.png
+
+# ECO B CHECKS
+# The project's checks of the top on ECO B's layout, with the channel's pins on the east edge, and the
+# committed pin order compared with the one read from the layout. ECO B leaves the RTL as it is, so the
+# four-state run repeats the base's on the same RTL.
+ECO_B_PIN_ORDER = eco/eco_b/pin_order.txt
+
+.PHONY: check-eco-b check-eco-b-pin-order pin-order-eco-b
+check-eco-b: check-eco-b-pin-order
+	$(MAKE) --no-print-directory -k check-vt-top check-top-floorplan check-flat-timing check-scan-shift-top \
+	    check-four-state \
+	    CHECKS=$(BUILD)/checks/eco_b CHECK_TOP_DEF=$(ECO_B_FINAL)/rpm_top.def CHECK_CHANNEL_EDGE=east \
+	    CHECK_TOP_NETLIST=$(ECO_B_FINAL)/rpm_top.v FLAT_TOP_SPEF_SS=$(ECO_B_FINAL)/rpm_top.spef \
+	    FLAT_SDC_func=$(ECO_B_SDC)
+
+check-eco-b-pin-order:
+	@mkdir -p $(BUILD)/checks/eco_b
+	python3 scripts/pin_order.py $(ECO_B_FINAL)/rpm_top.def --output $(BUILD)/checks/eco_b/pin_order.txt
+	diff $(ECO_B_PIN_ORDER) $(BUILD)/checks/eco_b/pin_order.txt
+	@echo "check-eco-b-pin-order: PASS ($(ECO_B_PIN_ORDER) matches $(ECO_B_FINAL)/rpm_top.def)"
+
+# The bad input is a layout with the channel's pins on the south edge.
+.PHONY: test-check-eco-b-pin-order
+test-check-eco-b-pin-order:
+	@mkdir -p $(CHECKS)/tests
+	python3 scripts/pin_order.py tests/cases/wide_channel.def --output $(CHECKS)/tests/wide_channel_pins.txt
+	diff -q $(ECO_B_PIN_ORDER) $(CHECKS)/tests/wide_channel_pins.txt > /dev/null; test $$? -eq 1
+	@echo "wide_channel: its pin order differs from $(ECO_B_PIN_ORDER), caught"
+
+# Writes the committed pin order from a new layout.
+pin-order-eco-b:
+	python3 scripts/pin_order.py $(ECO_B_FINAL)/rpm_top.def --output $(ECO_B_PIN_ORDER)
+
+.PHONY: signoff-eco-b
+signoff-eco-b:
+	signoff run signoff/rpm_top_eco_b.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_top_eco_b

@@ -1,0 +1,45 @@
+include = ["signoff/rpm_top.limits.toml", "signoff/rpm_top_bumps.toml", "signoff/rpm_top_common.toml"]
+name = "rpm_top_eco_b"
+design = "design.json"
+patience = 3
+
+[vars]
+slice_views = "build/rpm_slice/views"
+
+[files]
+synth = "build/rpm_top/synth/rpm_top.v"
+def = "build/rpm_top_eco_b/final/rpm_top.def"
+gds = "build/rpm_top_eco_b/final/rpm_top.gds"
+
+# The functional constraints are the top's with the change's patch applied (make eco-b).
+[[mode]]
+name = "func"
+sdc = ["build/rpm_top_eco_b/constraints/rpm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpm_top_shift.sdc"]
+
+# CHANNEL BUDGETS
+[[timing.port]]
+name = ["dc_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# FROZEN
+# ECO B moves the DRAM-cache channel's pins to the east edge and adds repeaters and sizes on their
+# paths. The pins of the channel move; the function, the ports, the other pins, the outline and the
+# clock tree stay as they are.
+[frozen]
+start = "build/rpm_top/final/rpm_top.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+except = ["dc_*"]
+reason = "ECO B on the routed top: the slices and the top's clock tree are frozen, and only the 97 pins of the DRAM-cache channel move, to the east edge"
+
+# Up to 6% of the top's 24,563 instances (cells and slices, without fill, decap and tap cells) may be
+# added, removed, resized or moved.
+[[goal]]
+figure = "eco_changes"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 1473
