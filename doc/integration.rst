@@ -97,7 +97,7 @@ registers, so the chip owns the stated share of the period.
      - 58% of 889 ps, 65% after ECO A
    * - DRAM-cache channel (``dc_*``)
      - 97
-     - south, east half
+     - south, east half; east edge at the south-east corner after ECO B
      - 42% of 889 ps, 50% after ECO B
    * - APB (``apb_*``)
      - 83
@@ -206,16 +206,17 @@ ECO B: DRAM-cache channel on the east edge
 ------------------------------------------
 
 The next chip floorplan moves the DRAM-cache controller east. The ``dc_*`` pins move to the east
-edge near the south-east corner, and the chip's share of their budget rises from 42% to 50%. One
-register stage is added each way. For the controller this means:
+edge near the south-east corner, on M4 between y = 1.02 um and 24.06 um (``eco/eco_b/pin_order.txt``
+gives each pin), and the chip's share of their budget rises from 42% to 50%. The plan allowed one
+register stage each way, but the paths close without it (specification, ECO A and ECO B), so ECO B
+adds none. For the controller this means:
 
-- an invalidation command appears one cycle later, and a returned invalidation credit reaches
-  the block one cycle later;
-- a notification reaches the map one cycle later, and the credit it frees comes back two cycles
-  later than before;
-- the credit rules, the pools of 16 and the controller obligations do not change;
+- the cycle timing at the pins is that of the base: commands, credits and notifications take the
+  same cycles as before, and the credit rules, the pools of 16 and the controller obligations do
+  not change;
 - a notification accepted at the pins in cycle ``c`` is still seen by every lookup accepted from
-  ``c+1``.
+  ``c+1``;
+- only the pins' places and the budgets change, and ECO B has its own views.
 
 Hold after both ECOs is repaired under a setup guard and, where many endpoints share a start
 point, at that start point. This follows the EETOP forum thread "关于setup和hold violation修复"

@@ -740,12 +740,12 @@ which it can be used again. Each pool must be at least as large as its loop for 
    * - notification pool, whole block
      - 16
      - about 7 cycles (pins, port register, dispatch register, queue entry, pop, ``upd_credit``,
-       ``dc_note_credit``), about 9 after ECO B
-     - about 7 cycles after ECO B
+       ``dc_note_credit``), about 9 with a channel register stage
+     - about 7 cycles with the stage
    * - invalidation pool, whole block
      - 16
-     - the controller's return time plus about 3 cycles, about 5 after ECO B
-     - full rate while the controller returns a credit within about 11 cycles after ECO B
+     - the controller's return time plus about 3 cycles, about 5 with a channel register stage
+     - full rate while the controller returns a credit within about 11 cycles with the stage
 
 A slice that is slow to take updates (a fill held by a full walker) can hold the whole
 notification pool, and notifications to the other slices then wait until it pops. The walker
@@ -759,8 +759,8 @@ Lookup latency and visibility
    :widths: 44 28 28
 
    * - Item
-     - Base
-     - After ECO B
+     - Base and ECO B as built
+     - With a channel register stage
    * - lookup latency without contention
      - n+8 against n+9
      - n+8 (no change)
@@ -889,13 +889,62 @@ join existing clock leaves and scan chains.
        sizing and moving port cells.
      - about 530 instances
    * - B
-     - ``dc_*`` pins to the east edge at 50%, with one register stage each way near the
-       south-east corner (97 new flops)
-     - about 350 to 450 instances
+     - ``dc_*`` pins to the east edge at 50%. The plan allowed one register stage each way near
+       the south-east corner (97 new flops); as built, ECO B is a pin move with repeaters and path
+       repair, and adds no stage (below).
+     - about 350 to 450 instances with the stage
 
 After ECO B the 97 channel pins must fit where no slice covers the east edge, since the top cannot
 route M4 or M6 over a slice. The south strip gives 25 um of edge there, about 0.26 um a pin over
-M4 and M6, and the channel between the rows another 12 um.
+M4 and M6, and the channel between the rows another 12 um. We place them on M4 alone, 0.24 um
+apart from y = 1.02 um to 24.06 um, outputs from the south and then inputs, each bus in ascending
+bit order (``eco/eco_b/pin_order.txt``).
+
+The register stage was decided from the timing of the moved pins on the routed base at 50%, both
+directions and both corners. The port registers stay in the south strip about 160 um west of the
+new pins, and the stage would only be needed if buffering, sizing and moving the port cells could
+not close that distance within the ECO limits. They can:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ``dc_*`` paths at 50% (base of run top-11)
+     - inputs, SS setup
+     - outputs, SS setup
+     - inputs, FF hold
+     - outputs, FF hold
+   * - pins where they were, extracted wires
+     - -25.6 ps
+     - +27.7 ps
+     - +68.7 ps
+     - +58.5 ps
+   * - pins moved, no repeaters, placement estimate
+     - -176.3 ps
+     - -235.6 ps
+     - +45.5 ps
+     - +191.9 ps
+   * - pins moved, 257 repeaters, extracted wires
+     - -182.5 ps (worst of both directions)
+     -
+     - +120.4 ps (worst of both)
+     -
+   * - after the path repair (run eco-b-01)
+     - +8.9 ps
+     - +9.2 ps
+     - +60.4 ps
+     - +120.7 ps
+
+The path that decides it on the input side is a pin through about 160 um of wire and the chain of
+hold buffers that the base needed ahead of its port register (up to seven, about 235 ps at SS).
+With the longer wire those buffers are no longer needed for hold, and taking them out pays for the
+wire. On the output side the registers' clock arrives about 70 ps after the tree's mean arrival,
+so an output path has about 440 ps for the register, its inverter, the existing port buffers and
+the repeaters; swapping these to LVT and sizing them closes it. The whole change is 616 instances
+by the sign-off's count against 1,473, with no new flop, so the credit loops, the lookup latency
+and the visibility margins of the base hold unchanged after ECO B. The figures for a register
+stage in Credit loops and in Lookup latency and visibility stay as the plan's margin analysis, in
+case a later floorplan moves the controller further.
 
 Protocol models
 ===============
