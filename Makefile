@@ -234,7 +234,7 @@ clean-slice:
 
 # CI
 # Each step is a make target; the runner prints every verdict and a closing count.
-SIGNOFF_CORES := 7
+SIGNOFF_CORES := 5
 CI_STEPS := ci-top-function ci-slice-function slice-ci test-ci-guards top-early-ci
 
 .PHONY: ci ci-top-function ci-slice-function
@@ -248,12 +248,13 @@ ci-slice-function:
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_slice
 
 # SIGN-OFF
-# Rebuilds both levels and ECO A to GDS, runs the sign-off command on each and then the project's
-# own checks. It runs outside CI, and every step runs even after an earlier one fails.
-# Steps joined by + run side by side: the slice's sign-off beside the top's flow, and the project's
-# checks beside each sign-off of the top, so that at most 15 threads run at once.
-SIGNOFF_STEPS := slice-final slice-views signoff-slice+top-final eco-a signoff-top+signoff-checks \
-    signoff-eco-a+check-eco-a
+# Rebuilds the slice, the base top and both ECOs to GDS, runs the sign-off command on each and then the
+# project's own checks. It runs outside CI, and every step runs even after an earlier one fails.
+# Steps joined by + run side by side: the slice's sign-off beside the top's flow, the three sign-offs of
+# the top together, and then the project's checks on each top layout. Each sign-off of the top takes
+# SIGNOFF_CORES threads, so that the three stay within 15.
+SIGNOFF_STEPS := slice-final slice-views signoff-slice+top-final eco-a eco-b \
+    signoff-top+signoff-eco-a+signoff-eco-b signoff-checks+check-eco-a+check-eco-b
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
