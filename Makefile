@@ -250,11 +250,17 @@ ci-slice-function:
 # SIGN-OFF
 # Rebuilds the slice, the base top and both ECOs to GDS, runs the sign-off command on each and then the
 # project's own checks. It runs outside CI, and every step runs even after an earlier one fails.
-# Steps joined by + run side by side: the slice's sign-off beside the top's flow, the three sign-offs of
-# the top together, and then the project's checks on each top layout. Each sign-off of the top takes
-# SIGNOFF_CORES threads, so that the three stay within 15.
-SIGNOFF_STEPS := slice-final slice-views signoff-slice+top-final eco-a eco-b \
-    signoff-top+signoff-eco-a+signoff-eco-b signoff-checks+check-eco-a+check-eco-b
+# Steps joined by + run side by side: the slice's sign-off beside the top's flow, both ECOs and the three
+# sign-offs of the top, and then the project's checks on each top layout. Each sign-off takes
+# SIGNOFF_CORES threads, so that the three of the top stay within 15.
+SIGNOFF_STEPS := slice-final slice-views signoff-slice+signoff-tops signoff-checks+check-eco-a+check-eco-b
+
+.PHONY: signoff-tops
+signoff-tops:
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory eco-a
+	$(MAKE) --no-print-directory eco-b
+	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-eco-a signoff-eco-b
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:

@@ -85,8 +85,13 @@ $(ECO_B_BUILD)/routed.png: $(ECO_B_FINAL)/rpm_top.def flow/rpm_top/image.tcl
 	PLACED_DEF=$< IMAGE=$@ TOP_SLICE_LEF=$(TOP_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads $(TOP_THREADS) flow/rpm_top/image.tcl
 
+# The south-east corner, where the channel's pins and repeaters stand.
+$(ECO_B_BUILD)/corner.png: $(ECO_B_FINAL)/rpm_top.def flow/rpm_top/image.tcl
+	PLACED_DEF=$< IMAGE=$@ IMAGE_AREA="470 0 674.192 40" IMAGE_RESOLUTION=0.1 TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) flow/rpm_top/image.tcl
+
 .PHONY: eco-b
-eco-b: $(ECO_B_FINAL_FILES) $(ECO_B_BUILD)/routed.png
+eco-b: $(ECO_B_FINAL_FILES) $(ECO_B_BUILD)/routed.png $(ECO_B_BUILD)/corner.png
 
 # ECO B CHECKS
 # The project's checks of the top on ECO B's layout, with the channel's pins on the east edge, and the

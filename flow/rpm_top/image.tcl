@@ -18,6 +18,10 @@ set view {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::fit
-  save_image -resolution 0.4 $::env(IMAGE)
+  if { [info exists ::env(IMAGE_AREA)] } {
+    save_image -area $::env(IMAGE_AREA) -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
+  } else {
+    save_image -resolution 0.4 $::env(IMAGE)
+  }
 }
 gui::show $view false
