@@ -234,7 +234,7 @@ clean-slice:
 
 # CI
 # Each step is a make target; the runner prints every verdict and a closing count.
-SIGNOFF_CORES := 5
+SIGNOFF_CORES := 7
 CI_STEPS := ci-top-function ci-slice-function slice-ci test-ci-guards top-early-ci
 
 .PHONY: ci ci-top-function ci-slice-function
@@ -250,9 +250,9 @@ ci-slice-function:
 # SIGN-OFF
 # Rebuilds the slice, the base top and both ECOs to GDS, runs the sign-off command on each and then the
 # project's own checks. It runs outside CI, and every step runs even after an earlier one fails.
-# Steps joined by + run side by side: the slice's sign-off beside the top's flow, both ECOs and the three
-# sign-offs of the top, and then the project's checks on each top layout. Each sign-off takes
-# SIGNOFF_CORES threads, so that the three of the top stay within 15.
+# Steps joined by + run side by side: the slice's sign-off beside the top's flow, both ECOs and the
+# sign-offs of the top, and then the project's checks on each top layout. Two sign-offs of the top run
+# at a time, each with SIGNOFF_CORES threads: a third beside them ran out of the machine's 47 GB.
 SIGNOFF_STEPS := slice-final slice-views signoff-slice+signoff-tops signoff-checks+check-eco-a+check-eco-b
 
 .PHONY: signoff-tops
@@ -260,7 +260,7 @@ signoff-tops:
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory eco-a
 	$(MAKE) --no-print-directory eco-b
-	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-eco-a signoff-eco-b
+	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-eco-a signoff-eco-b
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
