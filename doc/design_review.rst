@@ -189,7 +189,8 @@ specification, section Sizes and margins.
   slice (80 to 95 ps).
 - The ECO sizes, about 530 instances for ECO A and 350 to 450 for ECO B, against 6% of the top.
   ECO A came out larger, at 1,091 changed instances against 1,473 (6% of the top's 24,563 cells
-  and slices, run eco-a-01), because its hold buffers had to be traded path by path.
+  and slices, run eco-a-01), because its hold buffers had to be traded path by path. ECO B, built
+  without its register stage, changed 616 instances (run eco-b-01).
 
 The IR-drop split was not shown to fail in review. At sign-off the top reads 2.11% on VSS against
 its 2.0% share (run top-08), and the slice 0.51% against 1.0%, so the levels add to 2.62%.

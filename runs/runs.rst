@@ -27,6 +27,7 @@ slice-07  d583aa9     sign-off PASS          +43.1     0         +9.7 FF   0    
 slice-08  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       sign-off after the assertion guard
 slice-09  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       make signoff at 570917a, clean
 slice-10  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       make signoff at df38bdd, new machine
+slice-11  3afc233     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       rebuilt byte for byte, own run
 ========  ==========  =====================  ========  ========  ========  ========  =====  ==========  ===============================
 
 The stub is a stand-in with the slice's ports and eight macros, used to build the flow
@@ -63,20 +64,24 @@ top-07    327c890                     6 + ECO     0.0 l     0         +5.1 sh   
 top-08    327c890                     sign-off    0.0 l     0         +10.4 FF  16        0      195,396     whole sign-off: OPEN (ir)
 top-09    327c890                     sign-off    0.0 l     0         +9.3 sh   6         0      195,403     make signoff at 570917a: PASS
 top-10    327c890                     sign-off    0.0 l     0         +9.3 sh   6         0      195,403     make signoff at df38bdd: PASS
+top-11    3afc233                     sign-off    0.0 l     0         +6.2 sh   not read  0      not read    R3-1, hold ECO in rounds: PASS
 ========  ==========================  ==========  ========  ========  ========  ========  =====  ==========  ===============================
 
 ECOs
 ----
 
 Each row is one ECO script on the routed top and the whole sign-off run of its result, with the
-change's own configuration. Timing is the sign-off's, worst of both modes; the lookup figures
-are the layout timer's, on the same wires. Changed instances are the sign-off's count of cells
-added, removed, resized and moved.
+change's own configuration. Timing is the sign-off's, worst of both modes; the port figures
+(lookup ports for ECO A, the channel's ports for ECO B, marked dc) are the layout timer's, on the
+same wires. Changed instances are the sign-off's count of cells added, removed, resized and
+moved.
 
 =========  ==========  ==================  ========  ========  ========  ===========  ===============================
-Run        Start       Result              WNS (ps)  Hold      Lookup    Changed      Record
+Run        Start       Result              WNS (ps)  Hold      Ports     Changed      Record
 =========  ==========  ==================  ========  ========  ========  ===========  ===============================
 eco-a-01   top-10      sign-off PASS       0.0 l     +5.4 sh   +7.5      1,091        lookup budgets at 65%
+eco-a-02   top-11      not signed off      0.0 l     +5.2 sh   +8.2      110 swaps    layout timer; run stopped
+eco-b-01   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.9 dc   616          channel pins east at 50%
 =========  ==========  ==================  ========  ========  ========  ===========  ===============================
 
 Function checks

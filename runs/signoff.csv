@@ -23,19 +23,19 @@ rpm_top,bench_lookup_rate_lower,4
 rpm_top,bench_lookup_rate_upper,4
 rpm_top,bench_mixed_end_ns,8797
 rpm_top,bench_mixed_start_ns,5241
-rpm_top,cell_area_um2,3421.43
+rpm_top,cell_area_um2,3383.97
 rpm_top,core_area_um2,250657
 rpm_top,die_area_um2,250772
 rpm_top,excepted_endpoints,474
 rpm_top,exceptions,15
-rpm_top,hold_slack_ns,0.009342
+rpm_top,hold_slack_ns,0.006209
 rpm_top,max_delays_ns,10.889
 rpm_top,period_ns,0.889
-rpm_top,power_mw,495.382
+rpm_top,power_mw,495.263
 rpm_top,setup_slack_ns,0
-rpm_top,synth_cells,14743
+rpm_top,synth_cells,14539
 rpm_top,timed_endpoints,17266
-rpm_top,wire_length_um,507230
+rpm_top,wire_length_um,509496
 rpm_top_eco_a,bench_cycles,10925
 rpm_top_eco_a,bench_lookup_rate,4
 rpm_top_eco_a,bench_lookup_rate_lower,4
@@ -56,3 +56,23 @@ rpm_top_eco_a,setup_slack_ns,0
 rpm_top_eco_a,synth_cells,14743
 rpm_top_eco_a,timed_endpoints,17264
 rpm_top_eco_a,wire_length_um,507224
+rpm_top_eco_b,bench_cycles,10925
+rpm_top_eco_b,bench_lookup_rate,4
+rpm_top_eco_b,bench_lookup_rate_lower,4
+rpm_top_eco_b,bench_lookup_rate_upper,4
+rpm_top_eco_b,bench_mixed_end_ns,8797
+rpm_top_eco_b,bench_mixed_start_ns,5241
+rpm_top_eco_b,cell_area_um2,3396.34
+rpm_top_eco_b,core_area_um2,250657
+rpm_top_eco_b,die_area_um2,250772
+rpm_top_eco_b,eco_changes,616
+rpm_top_eco_b,excepted_endpoints,474
+rpm_top_eco_b,exceptions,15
+rpm_top_eco_b,hold_slack_ns,0.006209
+rpm_top_eco_b,max_delays_ns,10.889
+rpm_top_eco_b,period_ns,0.889
+rpm_top_eco_b,power_mw,495.286
+rpm_top_eco_b,setup_slack_ns,0
+rpm_top_eco_b,synth_cells,14539
+rpm_top_eco_b,timed_endpoints,17266
+rpm_top_eco_b,wire_length_um,525834
