@@ -39,20 +39,18 @@ SLVT and the floorplan.
 Sign-off
 --------
 
-The whole sign-off run of this layout did not finish in the session. A first run, beside the
-base's, judged power and IR drop without the slice's own sign-off run, which the levels check
-and the slices' power need, and was stopped. A second run, started after slice-11, passed the 26
-checks that it reached before it was stopped to keep the session's end clear of running jobs::
+The whole sign-off run of this layout, after slice-11 and alone on the machine
+(``signoff run signoff/rpm_top_eco_a.toml -j 13 --record``, at commit 21cbfd4)::
 
-  PASS  frozen       6 of 6 items passed, 285 s
-  PASS  equiv        6 of 6 items passed, 667 s
-  PASS  slack        36 of 36 items passed, 760 s
-  PASS  power        4 of 4 items passed, 1291 s
-  PASS  lvs          7 of 7 items passed, 1773 s
-  PASS  routing      6 of 6 items passed, 2605 s
-  PASS  gatesim      20 of 20 items passed, 2606 s
-  PASS  ir           2 of 2 items passed, 2733 s
+  PASS  frozen       6 of 6 items passed, 298 s
+  PASS  mutants      2 of 2 items passed, 870 s
+  PASS  drc          3 of 3 items passed, 3454 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  figures: ... cells_added=0 cells_removed=0 cells_resized=110 cells_moved=0 eco_changes=110
+  SIGNOFF PASS rpm_top_eco_a: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-drc, mutants, levels, goals (the 6% count among them) and record did not run, so ECO A on the
-new base is not signed off. The changed-instance count is the script's (110 swaps), not the
-sign-off's. The figures of eco-a-01 in ``runs/signoff.csv`` stay as they were.
+The worst hold is +6.2 ps (shift, FF), power 495.27 mW and the static drop 1.29%, as on
+top-11. Two earlier runs of this layout did not count: one, beside two others, had no slice run
+under it and was stopped, and one was stopped before drc. The run wrote its figures under
+``rpm_top_eco_a`` in ``runs/signoff.csv``, in place of eco-a-01's.

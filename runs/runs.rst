@@ -80,7 +80,7 @@ moved.
 Run        Start       Result              WNS (ps)  Hold      Ports     Changed      Record
 =========  ==========  ==================  ========  ========  ========  ===========  ===============================
 eco-a-01   top-10      sign-off PASS       0.0 l     +5.4 sh   +7.5      1,091        lookup budgets at 65%
-eco-a-02   top-11      not signed off      0.0 l     +5.2 sh   +8.2      110 swaps    layout timer; run stopped
+eco-a-02   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.2      110          the same script on the new base
 eco-b-01   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.9 dc   616          channel pins east at 50%
 =========  ==========  ==================  ========  ========  ========  ===========  ===============================
 

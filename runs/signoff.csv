@@ -42,20 +42,20 @@ rpm_top_eco_a,bench_lookup_rate_lower,4
 rpm_top_eco_a,bench_lookup_rate_upper,4
 rpm_top_eco_a,bench_mixed_end_ns,8797
 rpm_top_eco_a,bench_mixed_start_ns,5241
-rpm_top_eco_a,cell_area_um2,3421.07
+rpm_top_eco_a,cell_area_um2,3383.97
 rpm_top_eco_a,core_area_um2,250657
 rpm_top_eco_a,die_area_um2,250772
-rpm_top_eco_a,eco_changes,1091
+rpm_top_eco_a,eco_changes,110
 rpm_top_eco_a,excepted_endpoints,474
 rpm_top_eco_a,exceptions,15
-rpm_top_eco_a,hold_slack_ns,0.005402
+rpm_top_eco_a,hold_slack_ns,0.006209
 rpm_top_eco_a,max_delays_ns,10.889
 rpm_top_eco_a,period_ns,0.889
-rpm_top_eco_a,power_mw,495.406
+rpm_top_eco_a,power_mw,495.267
 rpm_top_eco_a,setup_slack_ns,0
-rpm_top_eco_a,synth_cells,14743
-rpm_top_eco_a,timed_endpoints,17264
-rpm_top_eco_a,wire_length_um,507224
+rpm_top_eco_a,synth_cells,14539
+rpm_top_eco_a,timed_endpoints,17266
+rpm_top_eco_a,wire_length_um,509495
 rpm_top_eco_b,bench_cycles,10925
 rpm_top_eco_b,bench_lookup_rate,4
 rpm_top_eco_b,bench_lookup_rate_lower,4
