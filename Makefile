@@ -29,6 +29,7 @@ include tools/tools.mk
 -include protocol/model.mk
 -include flow/rpm_top/rules.mk
 -include flow/rpm_top/eco.mk
+include handoff.mk
 
 .PHONY: FORCE
 FORCE:

@@ -46,3 +46,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are made in layout, and the RTL ties the scan outputs low"
+
+# HAND-OFF VIEWS
+# The committed views of the slice equal those that make handoff-slice builds from its routed database.
+[[rebuilt]]
+committed = "handoff/rpm_slice/rpm_slice_*.lib"
+built = "build/handoff/rpm_slice/rpm_slice_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rpm_slice/rpm_slice.lef"
+built = "build/handoff/rpm_slice/rpm_slice.lef"

@@ -18,3 +18,17 @@ sdc = ["constraints/rpm_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rpm_top_shift.sdc"]
+
+# HAND-OFF VIEWS
+# The committed views of this revision equal those that make handoff builds from its routed database.
+[[rebuilt]]
+committed = "handoff/base/rpm_top_*.lib"
+built = "build/handoff/base/rpm_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/rpm_top.lef"
+built = "build/handoff/base/rpm_top.lef"
+
+[[rebuilt]]
+committed = "handoff/base/pin_order.txt"
+built = "build/handoff/base/pin_order.txt"

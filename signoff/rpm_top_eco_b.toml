@@ -43,3 +43,17 @@ reason = "ECO B on the routed top: the slices and the top's clock tree are froze
 figure = "eco_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 1473
+
+# HAND-OFF VIEWS
+# The committed views of this revision equal those that make handoff builds from its routed database.
+[[rebuilt]]
+committed = "handoff/eco_b/rpm_top_*.lib"
+built = "build/handoff/eco_b/rpm_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco_b/rpm_top.lef"
+built = "build/handoff/eco_b/rpm_top.lef"
+
+[[rebuilt]]
+committed = "handoff/eco_b/pin_order.txt"
+built = "build/handoff/eco_b/pin_order.txt"
