@@ -249,29 +249,36 @@ ci-slice-function:
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_slice
 
 # SIGN-OFF
-# Rebuilds the slice, the base top and both ECOs to GDS, runs the sign-off command on each and then the
-# project's own checks. It runs outside CI, and every step runs even after an earlier one fails.
-# Steps joined by + run side by side: the slice's sign-off beside the top's flow, both ECOs and the
-# sign-offs of the top, and then the project's checks on each top layout. Two sign-offs of the top run
-# at a time, each with SIGNOFF_CORES threads: a third beside them ran out of the machine's 47 GB.
-SIGNOFF_STEPS := slice-final slice-views signoff-slice+signoff-tops signoff-checks+check-eco-a+check-eco-b
+# Rebuilds the slice, the base top and both ECOs to GDS with their hand-off views, runs the sign-off
+# command on each and then the project's own checks. It runs outside CI, and every step runs even after
+# an earlier one fails. Steps joined by + run side by side: the slice's sign-off beside the top's flow,
+# both ECOs and the hand-off views, and at the end the project's checks on each top layout. The three
+# sign-offs of the top run one at a time, each with SIGNOFF_TOP_CORES threads: three side by side ran
+# out of the machine's 47 GB. RELEASE=1 (make release) gives each run the release bars.
+SIGNOFF_TOP_CORES := 13
+SIGNOFF_FLAGS = $(if $(RELEASE),--release)
+SIGNOFF_STEPS := slice-final slice-views handoff-slice signoff-slice+build-tops signoff-top signoff-eco-a \
+    signoff-eco-b signoff-checks+check-eco-a+check-eco-b
 
-.PHONY: signoff-tops
-signoff-tops:
+.PHONY: build-tops
+build-tops:
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory eco-a
 	$(MAKE) --no-print-directory eco-b
-	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-eco-a signoff-eco-b
+	$(MAKE) --no-print-directory handoff
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff release signoff-slice signoff-top
 signoff:
 	python3 scripts/run_steps.py $(SIGNOFF_STEPS)
 
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=1
+
 signoff-slice:
-	signoff run signoff/rpm_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_slice
+	signoff run signoff/rpm_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_slice
 
 signoff-top:
-	signoff run signoff/rpm_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_top
+	signoff run signoff/rpm_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/rpm_top
 
 .PHONY: signoff-checks
 signoff-checks:

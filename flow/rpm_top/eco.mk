@@ -48,7 +48,7 @@ check-eco-a:
 
 .PHONY: signoff-eco-a
 signoff-eco-a:
-	signoff run signoff/rpm_top_eco_a.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_top_eco_a
+	signoff run signoff/rpm_top_eco_a.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/rpm_top_eco_a
 
 # ECO B
 # The DRAM-cache channel's pins move to the east edge at 50%. Like ECO A, it starts from the signed-off
@@ -127,4 +127,4 @@ pin-order-eco-b:
 
 .PHONY: signoff-eco-b
 signoff-eco-b:
-	signoff run signoff/rpm_top_eco_b.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_top_eco_b
+	signoff run signoff/rpm_top_eco_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/rpm_top_eco_b
