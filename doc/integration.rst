@@ -2,11 +2,62 @@
 Integration notes
 =================
 
-Vela-RPM is delivered as one hard block, ``rpm_top``, with eight hardened slices inside. The first
-die estimate is about 656 x 362 um. Signals are routed on M1 to M7 inside the block, and M8 and M9
-carry its power grid, which is fed from a bump grid on M9. These notes cover what the chip team
-needs to place and connect it. The ports and registers are specified in the Interface
-specification, and the design in the Vela-RPM specification.
+Vela-RPM is delivered as one hard block, ``rpm_top``, with eight hardened slices inside, in three
+revisions: the base, ECO A (lookup budgets at 65%) and ECO B (the DRAM-cache channel on the east
+edge at 50%). The die is 674.192 x 371.960 um (250,772 um2) in every revision. Signals are routed
+on M1 to M7 inside the block, and M8 and M9 carry its power grid, which is fed from a bump grid on
+M9. These notes cover what the chip team needs to place and connect each revision. The ports and
+registers are specified in the Interface specification, and the design in the Vela-RPM
+specification. Where a figure is given, it names the run that made it.
+
+The three revisions
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * -
+     - base
+     - ECO A
+     - ECO B
+   * - start
+     - synthesis of the RTL
+     - the base's routed database
+     - the base's routed database
+   * - what changes
+     - (none)
+     - 110 cells swapped from RVT to LVT on the lookup port paths
+     - the 97 ``dc_*`` pins move to the east edge; 257 repeaters added, 238 hold buffers
+       removed, 103 cells resized, 18 moved
+   * - ``lk_*`` budget (chip's share)
+     - 58% of 889 ps
+     - 65% of 889 ps
+     - 58% of 889 ps
+   * - ``dc_*`` budget (chip's share)
+     - 42% of 889 ps
+     - 42% of 889 ps
+     - 50% of 889 ps
+   * - ``dc_*`` pins
+     - south edge, M5, x 505.644 to 528.876 um
+     - as the base
+     - east edge, M4, y 1.020 to 24.060 um
+   * - cycle timing at the pins
+     - Interface specification
+     - as the base
+     - as the base (no register stage)
+   * - sign-off
+     - ``signoff/rpm_top.toml``
+     - ``signoff/rpm_top_eco_a.toml``
+     - ``signoff/rpm_top_eco_b.toml``
+   * - hand-off folder
+     - ``build/handoff/base``
+     - ``build/handoff/eco_a``
+     - ``build/handoff/eco_b``
+
+ECO A and ECO B each start from the base's routed database, as the plan decides (ECO B does not
+start from ECO A): ECO B keeps the base's lookup budgets, and ECO A the base's channel pins. Both
+changes together would be one more revision, which has not been built or signed off.
 
 Clocks
 ======
@@ -75,45 +126,59 @@ invalidation credit per command in command order without waiting for notificatio
 reset with the block's core. The map is correct only under these rules. A notification without a
 credit and an invalidation credit beyond 16 are logged in ``ERROR_LOG``.
 
+Credits of the DRAM-cache channel, the same in all three revisions:
+
+- Notifications (controller to block): a pool of 16. The controller's counter starts at 0 after
+  its reset; the block sends 16 ``dc_note_credit`` pulses once every slice has cleared its arrays,
+  and after that one pulse for each notification that leaves a slice's update queue (Interface
+  specification, Notifications).
+- Invalidations (block to controller): a pool of 16, which the block holds from its own reset.
+  The controller returns one ``dc_inv_credit`` per command, in command order, once the line has
+  left its tags, without waiting for notification credits.
+- ECO B adds no register stage, so the round trip of each pool is that of the base.
+
 Pins
 ====
 
 Every lookup and DRAM-cache port goes straight to a flop next to its pin, with no logic between
 pin and flop. The block is timed with a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each
 output. Port budgets are input and output delays against the mean clock arrival at the port
-registers, so the chip owns the stated share of the period.
+registers, so the chip owns the stated share of the period. Each revision was signed off at the
+budgets of the table above; all other ports are the same in all three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 24 30
+   :widths: 20 10 42 28
 
    * - Interface
      - Pins
-     - Edge
+     - Edge, layer and place
      - Budget (chip's share)
    * - lookup (``lk_*``)
      - 264
-     - north, at the middle
-     - 58% of 889 ps, 65% after ECO A
+     - north, M5, x 177.804 to 394.284 um
+     - 58% of 889 ps; 65% in ECO A
    * - DRAM-cache channel (``dc_*``)
      - 97
-     - south, east half; east edge at the south-east corner after ECO B
-     - 42% of 889 ps, 50% after ECO B
+     - south, M5, x 505.644 to 528.876 um; in ECO B east, M4, y 1.020 to 24.060 um
+     - 42% of 889 ps; 50% in ECO B
    * - APB (``apb_*``)
      - 83
-     - west
+     - west, M4, y 184.620 to 346.860 um
      - 45% of 10 ns
    * - scan (``scan_*``)
      - 35
-     - west
+     - west, M4, y 176.940 to 186.540 um
      - 45% of 10 ns
    * - ``clk``, ``rst_n``
      - 2
-     - west
-     -
+     - west, M4, y 184.044 and 191.916 um
+     - ``rst_n``: at most 889 ps to its synchroniser
 
-In shift mode every port has 45% of 10 ns. The pin order on each edge is written by the layout
-scripts and handed over with the views.
+In shift mode every port has 45% of 10 ns. The pin order of each revision lists every port with
+its direction, edge, layer, position and bit (``handoff/REVISION/pin_order.txt``, written from the
+revision's DEF by ``scripts/pin_order.py``). VDD and VSS appear there with the first shape of
+their grid only; they are the M8 and M9 straps of the grid below.
 
 Power
 =====
@@ -121,9 +186,38 @@ Power
 The block has one supply, VDD at 0.7 V, and VSS. Its grid ends in M8 and M9 straps over the whole
 die, 1.95 um wide with 1.05 um between them, so half of each layer is supply. The grid was
 designed for a bump grid on M9 of 50 um for each rail, each bump a 16 um pad, with the ground
-bumps half a pitch east of the supply bumps. The static drop was judged with these bumps as the
-only sources (``signoff/rpm_top_bumps.toml``). A package with sparser bumps over the block needs
-the drop judged again.
+bumps half a pitch east of the supply bumps: 1,365 bumps a rail (``signoff/rpm_top_bumps.toml``,
+written by ``make top-power-sources``). The static drop was judged with these bumps as the only
+sources. A package with sparser bumps over the block needs the drop judged again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - On the workload (``test=workload``, TT)
+     - base (top-11)
+     - ECO A (eco-a-02)
+     - ECO B (eco-b-01)
+   * - power from VDD, returned on VSS
+     - 495.26 mW
+     - 495.27 mW
+     - 495.29 mW
+   * - of it, the eight slices (60.29 mW each, slice-11)
+     - 482.3 mW
+     - 482.3 mW
+     - 482.3 mW
+   * - static drop, VDD (limit 2%)
+     - 1.29%
+     - 1.29%
+     - 1.29%
+   * - static drop, VSS (limit 2%)
+     - 1.16%
+     - 1.16%
+     - 1.16%
+
+The slices' power is the figure of their own sign-off run, and the SRAMs' share of it is the
+requirements' estimate (5 mW a 256x128 and 3 mW a 256x64 macro at full load). The release run
+repeats these figures within the 2% of the sign-off's record check.
 
 Scan
 ====
@@ -155,36 +249,90 @@ changes clock tree. The chains shift at 100 MHz on ``scan_clk``.
 ``scan_mode`` is static. It should change only while ``rst_n`` and ``apb_presetn`` are low, so
 that no clock mux switches under running logic. The SRAM macros are not on the chains, and the
 block has no memory BIST. Only functional and shift timing is closed. A capture cycle
-(``scan_mode`` = 1, ``scan_en`` = 0) is not a separately timed mode. The chains hold 2,669 to
-3,300 flops each (run top-08, which lists every length), so a full load takes 3,300 shift cycles,
-33 us at 100 MHz.
+(``scan_mode`` = 1, ``scan_en`` = 0) is not a separately timed mode.
+
+The chains are the same in all three revisions, since neither ECO adds or removes a flop. Their
+lengths, as the scan shift check traced and shifted them (``make check-scan-shift-top`` on top-11,
+eco-a-02 and eco-b-01), 46,532 flops in all:
+
+=====  ======  =====  ======  =====  ======  =====  ======
+chain  flops   chain  flops   chain  flops   chain  flops
+=====  ======  =====  ======  =====  ======  =====  ======
+0      2,828   4      3,256   8      2,781   12     2,998
+1      2,801   5      3,231   9      2,671   13     2,924
+2      3,199   6      2,811   10     2,670   14     2,692
+3      3,294   7      2,669   11     3,038   15     2,669
+=====  ======  =====  ======  =====  ======  =====  ======
+
+A full load takes 3,294 shift cycles, 33 us at 100 MHz.
 
 Hand-off views
 ==============
 
-``make`` builds the hand-off views from a clean checkout and the installed tools. The README
-names the target and the output folder.
+``make handoff`` builds, for each revision, the folder ``build/handoff/REVISION`` (``base``,
+``eco_a``, ``eco_b``) from that revision's routed database. It needs the layouts, which ``make
+top-final``, ``make eco-a`` and ``make eco-b`` build (``make signoff`` builds all of them).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``rpm_top.odb``, ``rpm_top.def``
+     - the routed database and its DEF
+   * - ``rpm_top.gds``
      - the block's layout, slices merged in
-   * - LEF
-     - abstract with pins, obstructions and power pins
-   * - Liberty
-     - timing model of the ports at the slow and fast corners
-   * - netlist
-     - routed Verilog netlist
-   * - SPEF
-     - extracted parasitics of the top level, and of each slice
-   * - SDC
-     - the block's constraints, one file per mode (functional and shift)
+   * - ``rpm_top.v``
+     - gate-level netlist, with the slices as hard blocks (``rpm_slice``)
+   * - ``rpm_top_slow.spef``, ``rpm_top_typical.spef``, ``rpm_top_fast.spef``
+     - the top level's parasitics at each sign-off corner, each extracted in a session of its own;
+       the kit has one set of extraction rules, so the three hold the same wires
+   * - ``rpm_top_func.sdc``, ``rpm_top_shift.sdc``
+     - the constraints of each mode as signed off, with the revision's patch applied
+   * - ``rpm_top.lef``
+     - the top's abstract: size, pins, obstructions and power pins
+   * - ``rpm_top_slow.lib``, ``rpm_top_typical.lib``, ``rpm_top_fast.lib``
+     - the top's timing model at each corner, each written in a session with that corner alone,
+       from the functional constraints without ``set_driving_cell``
+   * - ``pin_order.txt``
+     - each port with its direction, edge, layer, position and bit
+   * - ``rpm_slice.lef``, ``rpm_slice_*.lib``
+     - the slice's frozen views, the same in every revision
+   * - ``MANIFEST``
+     - size and SHA-256 of each file, and the commit the folder was built from
 
-Each revision (the base and each ECO) gets its own set of views.
+The pin orders, abstracts and Liberty views are committed in ``handoff/`` (the slice's once, in
+``handoff/rpm_slice``), each with a header line that names its generator, so that a reader needs
+no build. Every whole sign-off run compares them with the ones just built (its ``rebuilt`` check,
+from the ``[[rebuilt]]`` entries of each configuration). The large files are build products;
+``make handoff`` builds them again from committed files, and the release record lists the
+manifests.
+
+Using the top's Liberty views
+-----------------------------
+
+``make check-handoff-views`` times every port of each of the nine views as a chip's timer would:
+the view inside a wrapper with the top's ports, against the routed netlist with its SPEF, at the
+same corner and with the same constraints (``constraints/rpm_top_view_check.sdc``: both clocks,
+functional mode, a zero port delay against each port's clock, 5 fF loads and the sign-off's 5%
+derates). Of 822 port slacks in each view, the largest difference was under 1 ps in all nine (base
+slow: setup 0.86 ps at ``apb_prdata[28]``, hold 0.80 ps at ``dc_inv_valid``; run handoff-01). What
+a user of the views should know:
+
+- Propagate the clocks into the block's clock pins. The model carries the block's clock trees as
+  clock-tree arcs (about 540 ps at SS); with an ideal clock the timer reads them as a negative
+  ideal latency, and every port's slack is off by about that much.
+- The model's setup and hold checks already hold the 5% derates of the block's constraints, which
+  a chip's derate does not touch; its clock-to-output arcs do not, and the chip's derate scales
+  them as in the netlist. Without derates in the chip's constraints, the outputs read about 40 ps
+  more slack than the netlist gives.
+- ``rst_n`` and ``apb_presetn`` have no hold check in the model, since the block's constraints
+  take hold from them out; both are bounded in setup to their synchronisers.
+- ``scan_out[15:0]`` have no timing arcs in the functional model, where ``scan_mode`` holds them
+  at 0; shift timing comes from the shift constraints and the netlist, not from the views.
+- The model leaves out path exceptions with ``-through`` or ``-to``; those of the block are the
+  bounds between its two clock domains, which no port path crosses.
 
 Late changes
 ============
@@ -200,7 +348,8 @@ ECO A: lookup budgets
 The home agent's next revision adds a directory check ahead of its ports, so the chip's share of
 the ``lk_*`` budgets rises from 58% to 65%. It waits for that revision's approval. The lookup port
 registers are placed next to their pins from the first floorplan, so the change is sizing and
-moving port cells. Pins, latency and behaviour do not change.
+moving port cells: the script swapped 110 cells on the lookup port paths from RVT to LVT and moved
+none (run eco-a-02). Pins, latency and behaviour do not change.
 
 ECO B: DRAM-cache channel on the east edge
 ------------------------------------------
@@ -223,3 +372,29 @@ point, at that start point. This follows the EETOP forum thread "关于setup和h
 (on setup and hold violation repair) and the article on hold violation repair methods, section
 "Hold fixing流程" (hold fixing flow), which sets a setup margin before hold is fixed. It suits a frozen clock tree,
 since no clock cell may move.
+
+Weak points that stand
+======================
+
+These hold for all three revisions unless a revision is named.
+
+- The SRAM macros have one timing view, of typical style, used at every corner with a 10% derate
+  (the slice's constraints). Their power is the requirements' estimate, not a model.
+- The sign-off's drc deck runs on a fifth of the top's windows (517 of 2,584 in each top run) and
+  draws them at random; the rest of the die was not checked by it.
+- The static drop lumps each slice's current at its middle, and the supply is ideal at each bump.
+  Dynamic drop was not judged.
+- The top's setup figure at sign-off is 0 ps on a lockup latch's input, which borrows time. Between
+  flops and macros the flat check has +40.5 ps (base, top-11).
+- Hold has +6.2 ps at sign-off in shift mode at FF in every revision, and +5.2 ps in the flat
+  check (shift mode, SS, base).
+- In the layout timer ECO A leaves the lookup paths +8.2 ps (setup) and +8.7 ps (hold), and ECO B
+  the channel paths +8.9 ps (inputs) and +9.2 ps (outputs); the sign-off reads +59.4 ps on ECO B's
+  channel outputs, and the 50 ps between the two timers was not traced. In the flat check, whose
+  mean clock arrival takes in the slices' registers, port paths read negative (lookup -12.7 ps in
+  the base, -37.3 ps in ECO A; channel -36.5 ps in ECO B); that check does not judge ports.
+- The Liberty views are exact to under 1 ps only with propagated clocks and with the block's 5%
+  derates in the chip's constraints (Using the top's Liberty views).
+- One layout draw of each revision; the flow repeats it exactly at a fixed thread count, but no
+  other seed was tried.
+- Four mutants of the top and one of the slice survive the bench (``runs/bench_01_mutants.rst``).
