@@ -84,6 +84,17 @@ eco-a-02   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.2      110    
 eco-b-01   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.9 dc   616          channel pins east at 50%
 =========  ==========  ==================  ========  ========  ========  ===========  ===============================
 
+Hand-off
+--------
+
+========== ========== ============================================================ ======================
+Run        Start      Result                                                       Record
+========== ========== ============================================================ ======================
+handoff-01 top-11,    views of the three revisions; nine Liberty views within 0.90  hand-off views
+           eco-a-02,  ps of the routed netlists on every port
+           eco-b-01
+========== ========== ============================================================ ======================
+
 Function checks
 ---------------
 
