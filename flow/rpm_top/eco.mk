@@ -20,7 +20,7 @@ $(ECO_A_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_A_SDC) flow/
 	cp $(ECO_A_SDC) $(ECO_A_RESULTS)/6_1_fill.sdc
 	cp $(ECO_A_SDC) $(ECO_A_RESULTS)/6_final.sdc
 
-$(ECO_A_RESULTS)/6_final.odb: $(ECO_A_RESULTS)/6_1_fill.odb
+$(ECO_A_RESULTS)/6_final.odb: $(ECO_A_RESULTS)/6_1_fill.odb | $(TOP_SLICE_GDS)
 	$(TOP_BACKEND) FLOW_VARIANT=eco_a do-6_report do-gds
 
 ECO_A_FINAL_FILES = $(addprefix $(ECO_A_FINAL)/rpm_top,.def .gds .v .spef)
@@ -73,7 +73,7 @@ $(ECO_B_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb $(ECO_B_SDC) flow/
 	cp $(ECO_B_SDC) $(ECO_B_RESULTS)/6_1_fill.sdc
 	cp $(ECO_B_SDC) $(ECO_B_RESULTS)/6_final.sdc
 
-$(ECO_B_RESULTS)/6_final.odb: $(ECO_B_RESULTS)/6_1_fill.odb
+$(ECO_B_RESULTS)/6_final.odb: $(ECO_B_RESULTS)/6_1_fill.odb | $(TOP_SLICE_GDS)
 	$(TOP_BACKEND) FLOW_VARIANT=eco_b do-6_report do-gds
 
 ECO_B_FINAL_FILES = $(addprefix $(ECO_B_FINAL)/rpm_top,.def .gds .v .spef)

@@ -128,8 +128,8 @@ top-congestion: $(TOP_BUILD)/reports/placed_congestion.txt
 
 # CLOCK TREE, ROUTING AND FINISH
 # These stages read backend.mk, which takes the placement's settings and adds the two corners and the
-# hooks, so a change there restarts the tree and not the placement. The slice's views and GDS are read as
-# they stand and are no prerequisites here, since their own rules would start the slice's flow.
+# hooks, so a change there restarts the tree and not the placement. The slice's fast view and GDS are
+# order-only prerequisites: made when missing (in a fresh clone), and never a reason to run a stage again.
 TOP_SLICE_FAST_LIB ?= $(dir $(TOP_SLICE_LIB))rpm_slice_fast.lib
 TOP_SLICE_GDS ?= build/rpm_slice/final/rpm_slice.gds
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/rpm_top/base
@@ -141,7 +141,7 @@ TOP_BACKEND = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rpm_top/backen
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FUNC_SDC) constraints/rpm_top_shift.sdc \
     flow/rpm_top/backend.mk flow/rpm_top/ports.tcl flow/rpm_top/cts_post.tcl flow/rpm_top/clock_figures.tcl \
-    flow/rpm_top/modes.tcl
+    flow/rpm_top/modes.tcl | $(TOP_SLICE_FAST_LIB)
 	$(TOP_BACKEND) do-4_1_cts do-4_cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/rpm_top/grt_post.tcl
@@ -151,7 +151,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final report writes the database, DEF, netlist and SPEF, and the GDS step merges the slice's GDS.
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/rpm_top/final_pre.tcl
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/rpm_top/final_pre.tcl | $(TOP_SLICE_GDS)
 	$(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ECO ON THE ROUTED TOP
@@ -169,7 +169,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/rpm_top/eco_rou
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb | $(TOP_SLICE_GDS)
 	$(TOP_BACKEND) FLOW_VARIANT=eco do-6_report do-gds
 
 TOP_FINAL_FILES = $(addprefix $(TOP_FINAL)/rpm_top,.def .gds .v .spef)
