@@ -95,6 +95,17 @@ handoff-01 top-11,    views of the three revisions; nine Liberty views within 0.
            eco-b-01
 ========== ========== ============================================================ ======================
 
+Release
+-------
+
+=========== ========== ============================================================ ======================
+Run         Commit     Result                                                       Record
+=========== ========== ============================================================ ======================
+release-1.0 aaac0d4    make release in a fresh clone: SIGNOFF PASS with the release  release 1.0
+                       bars on the slice (30), the base (31), ECO A (32) and ECO B
+                       (32); the project's checks and the view check passed; 4 h 11
+=========== ========== ============================================================ ======================
+
 Function checks
 ---------------
 

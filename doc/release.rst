@@ -1,0 +1,118 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 of Vela-RPM is commit aaac0d4. From a fresh clone of that commit with an empty
+build folder, ``make release`` rebuilt the slice, the base top and both late changes to GDS with
+their hand-off views, and ran the sign-off command with its release bars on each, one after the
+other, and then the project's own checks on each top layout (run release-1.0, ``runs/release_1_0.rst``).
+Every level of every revision gave ``SIGNOFF PASS``, and ``signoff/pending`` does not exist, so no
+item is open.
+
+The commits after aaac0d4 add this note, the run record and the README's status, and make two
+of the slice's files that the top's flow reads order-only prerequisites of it, so that a fresh
+clone can run ``make top-final`` or ``make handoff`` without ``make slice-final`` first (commit
+6a3aceb). None of them changes a built file, so the release's figures hold for them.
+
+What each revision is
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Revision
+     - Start and script
+     - Change
+     - Sign-off (release-1.0)
+   * - slice ``rpm_slice``
+     - the RTL; ``make slice-final`` (flow in ``flow/rpm_slice``), views by ``make slice-views``
+     - (frozen in every top revision)
+     - ``signoff/rpm_slice.toml``: ``SIGNOFF PASS``, 30 checks passed
+   * - base ``rpm_top``
+     - the RTL with the slice as a hard block; ``make top-final`` (flow in ``flow/rpm_top``), with
+       ``flow/rpm_top/eco_route.tcl`` mending the last slew and hold misses on the routed database
+     - (none)
+     - ``signoff/rpm_top.toml``: ``SIGNOFF PASS``, 31 checks passed
+   * - ECO A ``rpm_top_eco_a``
+     - the base's routed database; ``flow/rpm_top/eco_a.tcl`` with ``eco_paths.tcl``
+       (``make eco-a``) and the constraints patch ``eco/eco_a/lookup_budget.patch``
+     - lookup budgets from 58% to 65%: 110 changed instances (RVT to LVT swaps), of 1,473 allowed
+     - ``signoff/rpm_top_eco_a.toml``: ``SIGNOFF PASS``, 32 checks passed
+   * - ECO B ``rpm_top_eco_b``
+     - the base's routed database; ``flow/rpm_top/eco_b.tcl`` with ``eco_paths.tcl``
+       (``make eco-b``), the constraints patch ``eco/eco_b/channel_budget.patch`` and the pin
+       order ``eco/eco_b/pin_order.txt``
+     - the 97 ``dc_*`` pins to the east edge, budgets from 42% to 50%, no register stage: 616
+       changed instances (257 added, 238 removed, 103 resized, 18 moved), of 1,473 allowed
+     - ``signoff/rpm_top_eco_b.toml``: ``SIGNOFF PASS``, 32 checks passed
+
+ECO A and ECO B each start from the base, not from each other. Each revision's hand-off folder
+(``make handoff``) and its files are described in the integration notes (Hand-off views); the
+pin orders, abstracts and Liberty views are committed in ``handoff/``, and each sign-off run above
+proved them equal to the ones it judged (its ``rebuilt`` check). The manifests of the release's
+folders are in the run record.
+
+Figures of the release
+======================
+
+The release run repeated every recorded figure within the 2% of the sign-off's record check; the
+layouts are those of the runs that the README's table names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - base
+     - ECO A
+     - ECO B
+   * - worst setup (sign-off)
+     - 0.0 ps, on a lockup latch's input that borrows
+     - 0.0 ps (the same latch)
+     - 0.0 ps (the same latch)
+   * - worst hold (sign-off)
+     - +6.2 ps (shift, FF)
+     - +6.2 ps (shift, FF)
+     - +6.2 ps (shift, FF)
+   * - changed port paths (layout timer)
+     - (none)
+     - lookup +8.2 ps setup, +8.7 ps hold
+     - channel +8.9 ps in, +9.2 ps out, hold +60.4 ps
+   * - power on the workload
+     - 495.26 mW
+     - 495.27 mW
+     - 495.29 mW
+   * - static drop, VDD and VSS
+     - 1.29%, 1.16%
+     - 1.29%, 1.16%
+     - 1.29%, 1.16%
+   * - changed instances
+     - (none)
+     - 110
+     - 616
+
+The slice: setup +43.1 ps, hold +9.7 ps, 60.29 mW, static drop 0.51% (slice-11).
+
+What was not checked
+====================
+
+In plain words, what this release does not prove:
+
+- The SRAMs are modelled, not designed: one timing view of typical style for every corner, with a
+  10% derate, and power from the requirements' estimate. Their layout is the kit's abstract.
+- The sign-off's drc deck ran on a fifth of the top's windows in each top run, drawn at random;
+  the rest of the die was not checked against the kit's rules. The kit has no antenna rules and no
+  LVS deck; the GDS's metal and vias were traced to the cells' pins, and no device was extracted.
+- The static drop lumps each slice's current at its middle and takes each bump as an ideal
+  source. Dynamic drop and electromigration were not judged.
+- The top's setup figure at sign-off is 0 ps on a lockup latch's input, which borrows time; hold
+  has +6.2 ps in shift mode at FF. The ECOs' port paths have 8 to 9 ps in the layout timer, and the
+  flat check across the hierarchy reads port paths negative, which it does not judge.
+- Scan is proved by shifting every chain in simulation; there is no ATPG, no capture-mode timing
+  and no memory BIST.
+- Four mutants of the top and one of the slice survive the bench.
+- One layout draw of each level; no other seed was tried.
+- The top's Liberty views agree with the netlists within 0.90 ps only with propagated clocks and
+  the block's 5% derates in the chip's constraints (handoff-01).
+- ECO A and ECO B together, in one database, were not built.
