@@ -14,7 +14,7 @@ CHECK_TIME_LIMIT := 2400
 
 .PHONY: checks test-checks
 checks: check-vt check-top-floorplan check-flat-timing check-four-state check-scan-shift check-scan-shift-top
-test-checks: test-view-compare test-check-vt test-check-top-floorplan test-check-top-floorplan-east test-check-eco-b-pin-order test-flat-timing \
+test-checks: test-view-compare test-check-vt test-check-top-floorplan test-check-top-floorplan-east test-check-eco-b-pin-order test-flat-timing test-flat-timing-ports \
   test-four-state test-scan-shift test-scan-shift-top
 
 # THRESHOLD MIX
@@ -81,7 +81,11 @@ FLAT_ENV = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE
   FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
   FLAT_SLICE_SPEF_SS=$(FLAT_SLICE_SPEF_SS) FLAT_SLICE_SPEF_FF=$(FLAT_SLICE_SPEF_FF) \
   FLAT_STITCH_SPEF_SS=$(FLAT_STITCH_SPEF_SS) FLAT_STITCH_SPEF_FF=$(FLAT_STITCH_SPEF_FF) \
-  FLAT_LIBS_SS="$(call flat_libs,SS)" FLAT_LIBS_FF="$(call flat_libs,FF)"
+  FLAT_LIBS_SS="$(call flat_libs,SS)" FLAT_LIBS_FF="$(call flat_libs,FF)" \
+  FLAT_TRACE_SETUP="$(FLAT_TRACE_SETUP)" FLAT_TRACE_HOLD="$(FLAT_TRACE_HOLD)"
+# Ports whose worst paths the flat report writes out in full at each corner (the traced paths).
+FLAT_TRACE_SETUP ?=
+FLAT_TRACE_HOLD ?=
 # A mode takes about three minutes with every wire annotated.
 FLAT_TIME_LIMIT := 1200
 FLAT_STA = timeout $(FLAT_TIME_LIMIT) $(FLAT_TIMER) scripts/flat_timing.tcl
@@ -112,6 +116,23 @@ test-flat-timing:
 	$(call flat_run,flat_tight,func,tests/cases/tight_clock.sdc); test $$? -eq 1
 	grep -q '^FAIL setup_func_SS' $(CHECKS)/flat_tight/sta.log
 	@echo "tight_clock: caught by flat_timing"
+
+# The bad input for the port budgets: ECO B's constraints with the channel's budget 50 ps tighter, on ECO B's
+# layout, where the channel's outputs keep about 23 ps against the mean clock arrival. Only the port item
+# may fail.
+.PHONY: test-flat-timing-ports flat-tight-budget
+test-flat-timing-ports:
+	$(MAKE) --no-print-directory flat-tight-budget CHECKS=$(BUILD)/checks/eco_b \
+	    CHECK_TOP_NETLIST=$(ECO_B_FINAL)/rpm_top.v FLAT_TOP_SPEF_SS=$(ECO_B_FINAL)/rpm_top.spef
+
+flat-tight-budget: $(FLAT_STITCH_SPEF_SS) $(FLAT_STITCH_SPEF_FF)
+	@mkdir -p $(CHECKS)/tests
+	sed -e 's/-max 444.5 \$$channel_/-max 494.5 $$channel_/' $(ECO_B_SDC) > $(CHECKS)/tests/tight_channel.sdc
+	test `grep -c -- '-max 494.5 \$$channel_' $(CHECKS)/tests/tight_channel.sdc` -eq 2
+	$(call flat_run,flat_tight_channel,func,$(CHECKS)/tests/tight_channel.sdc); test $$? -eq 1
+	grep -q '^FAIL ports_setup_func_SS' $(CHECKS)/flat_tight_channel/sta.log
+	grep -q '^PASS setup_func_SS' $(CHECKS)/flat_tight_channel/sta.log
+	@echo "tight_channel: caught by flat_timing (ports_setup_func_SS)"
 
 # FOUR-STATE RESET RUN
 # The design's own RTL from an unknown start, in the simulator's four-state mode.

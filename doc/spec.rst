@@ -488,38 +488,82 @@ The only crossings are the two reset synchronisers, the APB request and acknowle
 ``rpm_sync``), the core-reset state into the APB domain (an ``rpm_sync``), and the address, write
 data and read snapshot, which are held stable while the handshake is open.
 
-Port budgets are input and output delays against the mean clock arrival at the port registers.
+Port budgets are input and output delays against the mean clock arrival at the block's registers,
+as Port budget reference defines it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 20 16 16 18
 
    * - Ports
      - Base
      - ECO A
      - ECO B
+     - ECO A on ECO B
    * - ``lk_*``
      - 58% of 889 ps
      - 65%
      - 58%
+     - 65%
    * - ``dc_*``
      - 42% of 889 ps
      - 42%
      - 50%
+     - 50%
    * - ``apb_*``
      - 45% of 10 ns
+     - 45%
      - 45%
      - 45%
    * - every port, shift mode
      - 45% of 10 ns
      - 45%
      - 45%
+     - 45%
    * - slice data inputs and outputs
      - 50% of 889 ps
      - 50%
      - 50%
+     - 50%
 
 The lookup port paths are laid out for the ECO A budget from the first floorplan.
+
+Port budget reference
+---------------------
+
+Every port budget of a clock counts from one instant at each corner: the clock's edge at the
+block's clock pin, delayed by the mean insertion delay of the block's own edge-triggered registers
+on that clock. Each register's insertion delay is taken midway between its early and its late
+arrival at that corner, and the instant itself carries no derate and no common path pessimism
+removal. At the top the registers are the top's own flops (3,774 on ``clk``, 54 on ``apb_pclk``);
+the slices' registers and the SRAMs do not count, since each slice is a hard block with a clock
+pin of its own. In the slice they are the slice's flops. An input's budget runs from that instant
+to its data at the pin, and an output's from its data at the pin to the next such instant: that is
+the chip's share, for its launch or capture, wires and logic. Setup and hold count from the same
+instant. The derates, the uncertainty and the skew of the block's side are inside the block's
+share.
+
+Reasons. A chip integrator needs one number at each corner from which the block's budget counts,
+to which the chip balances the clock of the flops that face the block's pins, and from which the
+chip times its own share with its own derates. The block's registers are where its budget begins
+or ends, and their mean is the number that their spread (the port-register skew, held to 5% of
+the period) is counted around. A reference that is itself derated, such as one register's late
+arrival for setup and its early arrival for hold, moves by about 35 ps at SS with the kind of
+check, so the chip's share would change with the check and with the timer that reads it, and the
+block's on-chip variation would be charged once more to the chip's side. The hand-off Liberty views
+state the instant for their corner in their first line (``make handoff``), and the integration
+notes describe the same.
+
+How the constraints give it. An SDC delay can't take another number at each corner, so the
+constraints name the register nearest the mean (``at_mean_arrival``) as each delay's reference
+pin, and a timer then times that register's clock pin as a clock path. That moves the instant off
+the mean by the register's own variation: the sign-off's timer takes its late arrival for setup
+(at SS about 35 ps after the mean, so inputs read that much short of their margin and outputs that
+much over it) and its early arrival for hold; the layout timer takes the late arrival for an
+input's setup, and the early arrival with common path pessimism removal for an output's. The
+project's own readings, the ECO scripts' reports and the flat check, set each port delay against
+the mean itself (``scripts/port_reference.tcl``), and the README gives the port margins from
+them. Run corr-01 traces the difference path by path in all three timers.
 
 Floorplan
 =========

@@ -242,9 +242,11 @@ item parasitics [expr {$warnings == 0 && $loaded == 0 && $partial == 0 && $check
     [expr {$short + $unresolved}] $checked $shortfall]
 
 # CONSTRAINTS
-# The SDC gives the port budgets against the tree's mean arrival, so it is read after the tree
-# is marked built, as in the layout flow. Flat, that mean also counts the slices' registers, so
-# port paths here are not timed against the same reference as at sign-off.
+# The SDC gives the port budgets against a register near the tree's mean arrival, so it is read after the
+# tree is marked built, as in the layout flow. Each port delay is then set again against the mean clock
+# arrival of the top's own registers at the corner that is timed (scripts/port_reference.tcl), the
+# specification's reference: flat, the slices' registers are left out of that mean, as they are from the
+# top's at sign-off, where the slices are hard blocks.
 set ::clock_tree_built 1
 if {[catch {read_sdc $env(FLAT_SDC)} message]} {
   item constraints 0 "read_sdc $env(FLAT_SDC): $message"
@@ -252,12 +254,16 @@ if {[catch {read_sdc $env(FLAT_SDC)} message]} {
 }
 set_propagated_clock [all_clocks]
 set clocks [lmap clock [all_clocks] {get_name $clock}]
-item constraints [expr {[llength $clocks] > 0}] "$env(FLAT_SDC), clocks [join $clocks {, }], propagated"
+source [file join [file dirname [info script]] port_reference.tcl]
+if {[catch {port_reference_budgets} budgets]} {
+  item constraints 0 "port budgets: $budgets"
+  finish
+}
+item constraints [expr {[llength $clocks] > 0}] \
+  "$env(FLAT_SDC), clocks [join $clocks {, }], propagated; [llength $budgets] port delays against their clocks' mean arrival"
 
 # SLACK
-# Paths between registers and macros are judged here. Port paths are timed against the mean
-# clock arrival, which flat also counts the slices' registers into, so their budgets are
-# judged at sign-off, against the top's registers alone; here their worst slack is only shown.
+# Paths between registers and macros, and port paths against their budgets, each judged at every corner.
 proc is_port { pin } {
   return [expr {[get_ports -quiet [get_full_name $pin]] ne ""}]
 }
@@ -268,58 +274,96 @@ proc is_latch { pin } {
   return [expr {$cell ne "" && [string match {D[HL]Lx*} [get_property $cell ref_name]]}]
 }
 
+proc slack_of { path } {
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return ""
+  }
+  return $slack
+}
+
+# FLAT_TRACE_SETUP and FLAT_TRACE_HOLD name ports whose worst path is written out in full at each corner.
+set traces [dict create setup {} hold {}]
+foreach {check name} {setup FLAT_TRACE_SETUP hold FLAT_TRACE_HOLD} {
+  if {[info exists env($name)]} {
+    dict set traces $check $env($name)
+  }
+}
+
 set report [open $env(FLAT_REPORT) w]
 foreach corner $corners {
+  if {[catch {port_reference_set $budgets $corner $corner {u_slice*/*}} means]} {
+    item ports_$corner 0 "port budgets at $corner: $means"
+    continue
+  }
+  dict for {clock figures} $means {
+    puts $report [format "# mean %s %s %.1f" $corner $clock [lindex $figures 0]]
+    puts [format "note %s: port budgets of %s against its mean arrival %.1f ps over %d registers of the top" \
+      $corner $clock [lindex $figures 0] [lindex $figures 2]]
+  }
   foreach {check delay} {setup max hold min} {
     set name ${check}_${mode}_$corner
+    # The worst paths between registers and macros: the first of the worst paths to each endpoint that
+    # neither starts nor ends at a port.
     set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 20000 \
       -endpoint_path_count 1 -sort_by_slack]
     set worst ""
-    set port_worst ""
     set edge_worst ""
     foreach path $paths {
-      set start [get_property $path startpoint]
-      set end [get_property $path endpoint]
-      if {[is_port $start] || [is_port $end]} {
-        if {$port_worst eq ""} {
-          set port_worst $path
-        }
+      if {[is_port [get_property $path startpoint]] || [is_port [get_property $path endpoint]]} {
         continue
       }
       if {$worst eq ""} {
         set worst $path
       }
-      if {$check eq "hold" || ![is_latch $end]} {
+      if {$check eq "hold" || ![is_latch [get_property $path endpoint]]} {
         set edge_worst $path
         break
       }
     }
-    if {$worst eq ""} {
-      item $name 0 "no constrained path between registers found"
-      continue
+    # Port paths are searched on their own: among the worst paths of the whole design, which the search
+    # above cuts at 20,000 endpoints, the port paths of the core clock can all lie beyond the cut.
+    set port_worst ""
+    foreach through [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+      foreach path [find_timing_paths {*}$through -corner $corner -path_delay $delay -group_path_count 100000 \
+          -endpoint_path_count 1 -sort_by_slack] {
+        set slack [slack_of $path]
+        if {$slack ne "" && ($port_worst eq "" || $slack < [get_property $port_worst slack])} {
+          set port_worst $path
+        }
+        break
+      }
     }
-    set slack [get_property $worst slack]
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
-      item $name 0 "unreadable slack '$slack'"
-      continue
-    }
-    set start [get_full_name [get_property $worst startpoint]]
-    set end [get_full_name [get_property $worst endpoint]]
-    item $name [expr {$slack >= 0}] [format "worst slack %.1f ps from %s to %s" $slack $start $end]
-    if {$port_worst ne ""} {
-      puts [format "note %s: port paths not judged here, worst %.1f ps at %s" $name \
-        [get_property $port_worst slack] [get_full_name [get_property $port_worst endpoint]]]
+    foreach {label path what} [list $name $worst "between registers" ports_$name $port_worst "at a port"] {
+      if {$path eq ""} {
+        item $label 0 "no constrained path $what found"
+        continue
+      }
+      set slack [slack_of $path]
+      if {$slack eq ""} {
+        item $label 0 "unreadable slack '[get_property $path slack]'"
+        continue
+      }
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      item $label [expr {$slack >= 0}] [format "worst slack %.1f ps from %s to %s" $slack $start $end]
+      with_output_to_variable text [list report_checks -corner $corner -path_delay $delay \
+        -from [get_property $path startpoint] -to [get_property $path endpoint] \
+        -format full_clock_expanded -fields {slew cap input_pins} -digits 1]
+      puts $report "# $label\n$text"
     }
     if {$edge_worst ne "" && $edge_worst ne $worst} {
       puts [format "note %s: worst to an edge-triggered register or macro %.1f ps from %s to %s" $name \
         [get_property $edge_worst slack] [get_full_name [get_property $edge_worst startpoint]] \
         [get_full_name [get_property $edge_worst endpoint]]]
     }
-    with_output_to_variable text [list report_checks -corner $corner -path_delay $delay \
-      -from [get_property $worst startpoint] -to [get_property $worst endpoint] \
-      -format full_clock_expanded -fields {slew cap input_pins} -digits 1]
-    puts $report "# $name"
-    puts $report $text
+    foreach port [dict get $traces $check] {
+      set object [get_ports $port]
+      set side [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
+      with_output_to_variable text [list report_checks -corner $corner -path_delay $delay $side $object \
+        -format full_clock_expanded -fields {slew cap} -digits 1]
+      puts $report "# trace ${check}_${mode}_$corner $port\n$text"
+    }
   }
 }
 close $report

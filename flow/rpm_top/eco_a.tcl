@@ -39,6 +39,8 @@ extract_and_read $::env(ECO_RESULTS)/6_final_after.spef
 utl::info FLW 755 [format "lookup ports after the ECO: setup %.1f ps, hold %.1f ps (functional, FF)" \
   [worst_slack_of [port_slacks $lookup_inputs $lookup_outputs slow max]] \
   [worst_slack_of [port_slacks $lookup_inputs $lookup_outputs fast min]]]
+utl::info FLW 756 [format "lookup ports after the ECO against the mean clock arrival: setup %.1f ps (SS), hold %.1f ps (FF)" \
+  {*}[reference_port_slacks $lookup_inputs $lookup_outputs $::env(ECO_SDC_FILE)]]
 report_modes $::env(ECO_SDC_FILE)
 close [record_edits $::env(ECO_RESULTS)/eco_a_edits.txt]
 write_db $::env(ECO_RESULTS)/6_1_fill.odb

@@ -139,6 +139,8 @@ set setup [port_slacks $channel_in_ports $channel_out_ports slow max]
 set hold [port_slacks $channel_in_ports $channel_out_ports fast min]
 utl::info FLW 764 [format "channel after the ECO: setup %.1f ps, hold %.1f ps (functional, FF)" \
   [worst_slack_of $setup] [worst_slack_of $hold]]
+utl::info FLW 766 [format "channel after the ECO against the mean clock arrival: setup %.1f ps (SS), hold %.1f ps (FF)" \
+  {*}[reference_port_slacks $channel_in_ports $channel_out_ports $::env(ECO_SDC_FILE)]]
 report_modes $::env(ECO_SDC_FILE)
 set record [record_edits $::env(ECO_RESULTS)/eco_b_edits.txt]
 foreach name $added {

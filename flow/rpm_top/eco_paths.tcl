@@ -213,6 +213,22 @@ proc repair_port_paths { setup setup_target hold_target { order {swap remove res
   return $short
 }
 
+# PORT SLACK ON THE BUDGETS' REFERENCE
+# The repair reads each port path as the constraints give it: against the clock pin of the register that
+# at_mean_arrival names, which this timer times as a clock path, at its late arrival for an input's setup
+# and at its early arrival, with CRPR, for an output's. Both lie on the safe side of the sign-off's reading
+# of the same constraints. The specification counts the budgets from the mean arrival itself, and this
+# reads the same port paths against it (scripts/port_reference.tcl): setup at the slow corner's mean, hold
+# at the fast corner's. The constraints of func_sdc are read again afterwards.
+source scripts/port_reference.tcl
+proc reference_port_slacks { inputs outputs func_sdc } {
+  port_reference_set [port_reference_budgets] slow fast
+  set setup [worst_slack_of [port_slacks $inputs $outputs slow max]]
+  set hold [worst_slack_of [port_slacks $inputs $outputs fast min]]
+  use_mode $func_sdc
+  return [list $setup $hold]
+}
+
 # PLACEMENT
 # Only the named cells are legalised, where they stand, with every other cell locked.
 proc legalise_cells { names } {

@@ -3,7 +3,8 @@
 # model would get the slow clock-to-output and hide hold misses in the chip.
 # Inputs (environment): VIEW_DB, VIEW_LIBS (the corner's cells and the slice's view of that corner),
 # VIEW_SDC (the functional constraints without set_driving_cell), VIEW_CORNER, VIEW_DIR, RCX_RULES and,
-# for the abstract, VIEW_LEF.
+# for the abstract, VIEW_LEF. Beside the view, rpm_top_CORNER.reference names the instant from which the
+# port budgets count at the corner.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -24,6 +25,16 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $dir/rpm_top_$corner.spef
+
+# BUDGET REFERENCE
+# The instant from which every port budget counts at this corner: each clock's pin plus the mean insertion
+# delay of the top's registers (Vela-RPM specification, Clocks and modes, Port budget reference), for the
+# view's first line.
+source scripts/port_reference.tcl
+set handle [open $dir/rpm_top_$corner.reference w]
+puts $handle [join [lmap clock {clk apb_pclk} {
+  format "%s pin + %.1f ps" $clock [lindex [port_reference_mean $clock $corner] 0] }] ", "]
+close $handle
 
 # TIMING MODEL
 set_clock_latency -source 0 [all_clocks]
