@@ -259,13 +259,14 @@ ci-slice-function:
 SIGNOFF_TOP_CORES := 13
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SIGNOFF_STEPS := slice-final slice-views handoff-slice signoff-slice+build-tops signoff-top signoff-eco-a \
-    signoff-eco-b signoff-checks+check-eco-a+check-eco-b+check-handoff-views
+    signoff-eco-b signoff-eco-ab signoff-checks+check-eco-a+check-eco-b+check-eco-ab+check-handoff-views
 
 .PHONY: build-tops
 build-tops:
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory eco-a
 	$(MAKE) --no-print-directory eco-b
+	$(MAKE) --no-print-directory eco-ab
 	$(MAKE) --no-print-directory handoff
 
 .PHONY: signoff release signoff-slice signoff-top

@@ -1,5 +1,5 @@
 # HAND-OFF
-# What chip integration reads of each revision (base, eco_a, eco_b), in build/handoff/REVISION/: the routed
+# What chip integration reads of each revision (base, eco_a, eco_b, eco_ab), in build/handoff/REVISION/: the routed
 # database, DEF, merged GDS and gate-level netlist with the slices as hard blocks; the SPEF of each
 # sign-off corner; the constraints of each mode as signed off; the top's LEF abstract and Liberty views;
 # the pin order; the slice's frozen LEF and Liberty views; and a manifest with each file's size and
@@ -10,7 +10,7 @@
 # proves the committed views equal the built ones ([[rebuilt]]). make handoff-commit copies the built
 # views over the committed ones after a change to a layout.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_REVISIONS := base eco_a eco_b
+HANDOFF_REVISIONS := base eco_a eco_b eco_ab
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SLICE_VIEWS := build/rpm_slice/views
 HANDOFF_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -19,15 +19,19 @@ HANDOFF_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 handoff_db_base = $(TOP_ECO_RESULTS)/6_final.odb
 handoff_db_eco_a = $(ECO_A_RESULTS)/6_final.odb
 handoff_db_eco_b = $(ECO_B_RESULTS)/6_final.odb
+handoff_db_eco_ab = $(ECO_AB_RESULTS)/6_final.odb
 handoff_final_base = $(TOP_FINAL)
 handoff_final_eco_a = $(ECO_A_FINAL)
 handoff_final_eco_b = $(ECO_B_FINAL)
+handoff_final_eco_ab = $(ECO_AB_FINAL)
 handoff_sdc_base = constraints/rpm_top_func.sdc
 handoff_sdc_eco_a = $(ECO_A_SDC)
 handoff_sdc_eco_b = $(ECO_B_SDC)
+handoff_sdc_eco_ab = $(ECO_AB_SDC)
 handoff_name_base = the base
 handoff_name_eco_a = ECO A
 handoff_name_eco_b = ECO B
+handoff_name_eco_ab = ECO A on ECO B
 handoff_corner_slow = SS
 handoff_corner_typical = TT
 handoff_corner_fast = FF

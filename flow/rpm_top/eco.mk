@@ -128,3 +128,107 @@ pin-order-eco-b:
 .PHONY: signoff-eco-b
 signoff-eco-b:
 	signoff run signoff/rpm_top_eco_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/rpm_top_eco_b
+
+# ECO A ON ECO B
+# The revision with both late changes: ECO A's repair of the lookup ports, run on ECO B's routed
+# database with both patches applied to a copy of the constraints, so that the functional mode carries
+# the lookup budgets of ECO A and the channel budget of ECO B. Both changes are counted against the
+# base, which is what was signed off.
+ECO_AB_BUILD = build/rpm_top_eco_ab
+ECO_AB_SDC = $(ECO_AB_BUILD)/constraints/rpm_top_func.sdc
+ECO_AB_RESULTS = $(TOP_BUILD)/results/asap7/rpm_top/eco_ab
+ECO_AB_FINAL = $(ECO_AB_BUILD)/final
+ECO_AB = FLOW_VARIANT=eco_ab ECO_RESULTS=$(CURDIR)/$(ECO_AB_RESULTS) ECO_START_DB=../eco_b/6_final.odb \
+    ECO_START_SDC=../eco_b/6_final.sdc ECO_SDC_FILE=$(ECO_AB_SDC) ECO_SETUP_TARGET=8 ECO_HOLD_TARGET=8
+
+$(ECO_AB_SDC): constraints/rpm_top_func.sdc eco/eco_a/lookup_budget.patch eco/eco_b/channel_budget.patch
+	mkdir -p $(@D)
+	patch --quiet -o - constraints/rpm_top_func.sdc eco/eco_a/lookup_budget.patch > $@.a
+	patch --quiet -o - $@.a eco/eco_b/channel_budget.patch > $@
+	rm -f $@.a
+
+$(ECO_AB_RESULTS)/6_1_fill.odb: $(ECO_B_RESULTS)/6_final.odb $(ECO_AB_SDC) flow/rpm_top/eco_ab.tcl \
+    flow/rpm_top/eco_a.tcl flow/rpm_top/eco_paths.tcl flow/rpm_top/modes.tcl
+	mkdir -p $(@D)
+	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/eco_ab.tcl RUN_LOG_NAME_STEM=eco_ab $(ECO_AB)
+	cp $(ECO_AB_SDC) $(ECO_AB_RESULTS)/6_1_fill.sdc
+	cp $(ECO_AB_SDC) $(ECO_AB_RESULTS)/6_final.sdc
+
+$(ECO_AB_RESULTS)/6_final.odb: $(ECO_AB_RESULTS)/6_1_fill.odb | $(TOP_SLICE_GDS)
+	$(TOP_BACKEND) FLOW_VARIANT=eco_ab do-6_report do-gds
+
+ECO_AB_FINAL_FILES = $(addprefix $(ECO_AB_FINAL)/rpm_top,.def .gds .v .spef)
+$(ECO_AB_FINAL_FILES) &: $(ECO_AB_RESULTS)/6_final.odb
+	mkdir -p $(ECO_AB_FINAL)
+	$(foreach suffix,def gds v spef,cp $(ECO_AB_RESULTS)/6_final.$(suffix) $(ECO_AB_FINAL)/rpm_top.$(suffix);)
+
+$(ECO_AB_BUILD)/routed.png: $(ECO_AB_FINAL)/rpm_top.def flow/rpm_top/image.tcl
+	PLACED_DEF=$< IMAGE=$@ TOP_SLICE_LEF=$(TOP_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(TOP_THREADS) flow/rpm_top/image.tcl
+
+.PHONY: eco-ab
+eco-ab: $(ECO_AB_FINAL_FILES) $(ECO_AB_BUILD)/routed.png
+
+# ECO A ON ECO B CHECKS
+# As for ECO B, with both changes' constraints: the channel's pins stay where ECO B put them, in the
+# committed order.
+.PHONY: check-eco-ab check-eco-ab-pin-order
+check-eco-ab: check-eco-ab-pin-order
+	$(MAKE) --no-print-directory -k check-vt-top check-top-floorplan check-flat-timing check-scan-shift-top \
+	    check-four-state \
+	    CHECKS=$(BUILD)/checks/eco_ab CHECK_TOP_DEF=$(ECO_AB_FINAL)/rpm_top.def CHECK_CHANNEL_EDGE=east \
+	    CHECK_TOP_NETLIST=$(ECO_AB_FINAL)/rpm_top.v FLAT_TOP_SPEF_SS=$(ECO_AB_FINAL)/rpm_top.spef \
+	    FLAT_SDC_func=$(ECO_AB_SDC)
+
+check-eco-ab-pin-order:
+	@mkdir -p $(BUILD)/checks/eco_ab
+	python3 scripts/pin_order.py $(ECO_AB_FINAL)/rpm_top.def --output $(BUILD)/checks/eco_ab/pin_order.txt
+	diff $(ECO_B_PIN_ORDER) $(BUILD)/checks/eco_ab/pin_order.txt
+	@echo "check-eco-ab-pin-order: PASS ($(ECO_B_PIN_ORDER) matches $(ECO_AB_FINAL)/rpm_top.def)"
+
+.PHONY: signoff-eco-ab
+signoff-eco-ab:
+	signoff run signoff/rpm_top_eco_ab.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/rpm_top_eco_ab
+
+# PORT PATH TRACES
+# The traced port paths of a routed revision in the layout timer, as the ECO scripts time them
+# (flow/rpm_top/port_trace.tcl), in build/trace/REVISION/port_trace.rpt. $(1) revision, $(2) its
+# results folder's name, $(3) its functional constraints, $(4) ports for setup at SS, $(5) for hold at FF.
+define port_trace
+.PHONY: trace-ports-$(1)
+trace-ports-$(1):
+	mkdir -p build/trace/$(1)
+	$$(TOP_BACKEND) FLOW_VARIANT=$(2) run RUN_SCRIPT=flow/rpm_top/port_trace.tcl RUN_LOG_NAME_STEM=port_trace \
+	    ECO_START_DB=6_final.odb ECO_START_SDC=6_final.sdc ECO_SDC_FILE=$(3) TRACE_OUT=$(CURDIR)/build/trace/$(1) \
+	    TRACE_SETUP="$(4)" TRACE_HOLD="$(5)" > build/trace/$(1)/port_trace.log 2>&1 \
+	    || { tail -20 build/trace/$(1)/port_trace.log; exit 1; }
+endef
+TRACE_CHANNEL = dc_inv_addr[2] dc_inv_addr[4] dc_note_addr[3]
+$(eval $(call port_trace,base,eco,constraints/rpm_top_func.sdc,worst-lookup-input $(TRACE_CHANNEL),worst-input))
+$(eval $(call port_trace,eco_a,eco_a,$(ECO_A_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input))
+$(eval $(call port_trace,eco_b,eco_b,$(ECO_B_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input))
+$(eval $(call port_trace,eco_ab,eco_ab,$(ECO_AB_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input))
+
+# The same paths in the timer that the sign-off runs, on the layout and parasitics of a sign-off run's
+# timing step (TRACE_SIGNOFF_RUN, e.g. build/signoff/rpm_top_eco_b), at SS for setup and at FF for hold,
+# each corner in a session of its own. $(1) revision, $(2) its functional constraints, $(3) setup ports,
+# $(4) hold ports.
+TRACE_SIGNOFF_RUN ?= build/signoff/rpm_top_$(1)
+trace_corner_SS = slow
+trace_corner_FF = fast
+define port_trace_sta
+.PHONY: trace-ports-sta-$(1)
+trace-ports-sta-$(1):
+	$$(foreach corner,SS FF,$$(foreach reading,signoff mean,mkdir -p build/trace/$(1)/sta_$$(corner) && \
+	    TRACE_READING=$$(reading) TRACE_LIBS="$$(call top_cells_at,$$(corner)) $$(dir $$(TOP_SLICE_LIB))rpm_slice_$$(trace_corner_$$(corner)).lib $$(TOP_SRAM_LIBS)" \
+	    TRACE_DB=$$(TRACE_SIGNOFF_RUN)/layout/final.odb TRACE_SPEF=$$(TRACE_SIGNOFF_RUN)/parasitics/$$(corner).spef \
+	    TRACE_SDC=$(2) TRACE_OUT=build/trace/$(1)/sta_$$(corner) \
+	    TRACE_SETUP="$$(if $$(filter SS,$$(corner)),$(3))" TRACE_HOLD="$$(if $$(filter FF,$$(corner)),$(4))" \
+	    openroad -no_splash -no_init -threads 1 -exit flow/rpm_top/port_trace_sta.tcl \
+	    > build/trace/$(1)/sta_$$(corner)/port_trace_$$(reading).log 2>&1 \
+	    || { tail -20 build/trace/$(1)/sta_$$(corner)/port_trace_$$(reading).log; exit 1; };))
+endef
+$(eval $(call port_trace_sta,eco_b,$(ECO_B_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input))
+$(eval $(call port_trace_sta,eco_a,$(ECO_A_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input))
+$(eval $(call port_trace_sta,eco_ab,$(ECO_AB_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input))
+$(eval $(call port_trace_sta,base,constraints/rpm_top_func.sdc,worst-lookup-input $(TRACE_CHANNEL),worst-input))
