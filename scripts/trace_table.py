@@ -8,7 +8,7 @@ reference (the reference register's clock arrival, or the mean where the delay w
 CRPR, the external delay, the data arrival, the required time and the slack. A section that holds no
 path, or a path whose lines can't be read, fails the run.
 
-  trace_table.py --path 'setup dc_inv_addr[4]' LABEL=FILE ... > table.rst
+  trace_table.py --path 'setup:dc_inv_addr[4]' LABEL=FILE ... > table.rst
 """
 import argparse
 import re
@@ -120,8 +120,9 @@ def read_path(body, mean=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("reports", nargs="+", help="LABEL=FILE")
-    parser.add_argument("--path", action="append", required=True, help="'setup PORT' or 'hold PORT', as titled")
+    parser.add_argument("--path", action="append", required=True, help="setup:PORT or hold:PORT, as titled")
     args = parser.parse_args()
+    args.path = [path.replace(":", " ", 1) for path in args.path]
     failed = False
     out = [".. list-table::", "   :header-rows: 1", "", "   * - Path", "     - Timer and reading",
            "     - Reference (ps after the edge)", "     - CRPR", "     - External delay", "     - Data arrival",
@@ -141,11 +142,13 @@ def main():
                 print(f"trace_table: {name}: {title}: {error}", file=sys.stderr)
                 failed = True
                 continue
-            out += [f"   * - {title}", f"     - {label}", f"     - {path['reference']:.1f}",
+            name = title if not title.split()[1].startswith("worst") else \
+                f"{title} ({path['start']} to {path['end']})"
+            out += [f"   * - {name}", f"     - {label}", f"     - {path['reference']:.1f}",
                     f"     - {path['crpr']:.1f}", f"     - {path['external']:.1f}", f"     - {path['arrival']:.1f}",
                     f"     - {path['required']:.1f}", f"     - {path['slack']:.1f}"]
     for title in args.path:
-        if not any(f"* - {title}" in line for line in out):
+        if not any(line.startswith(f"   * - {title}") for line in out):
             print(f"trace_table: no report holds '{title}'", file=sys.stderr)
             failed = True
     print("\n".join(out))

@@ -26,6 +26,27 @@ foreach corner [lsort -unique [list $trace_max_corner $trace_min_corner]] {
   }
 }
 
+# WORST BY GROUP
+# The worst setup slack at the setup corner and hold slack at the hold corner of each group of ports.
+set trace_groups [list \
+  "lookup inputs" -from {lk_req_valid* lk_req_addr* lk_req_id*} \
+  "lookup outputs" -to {lk_req_ready* lk_rsp_valid* lk_rsp_id* lk_rsp_present*} \
+  "channel inputs" -from {dc_note_valid dc_note_fill dc_note_addr* dc_inv_credit} \
+  "channel outputs" -to {dc_note_credit dc_inv_valid dc_inv_addr*} \
+  "APB inputs" -from {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} \
+  "APB outputs" -to {apb_prdata* apb_pready apb_pslverr}]
+foreach {group side ports} $trace_groups {
+  set line "worst $group:"
+  foreach {delay corner} [list max $trace_max_corner min $trace_min_corner] {
+    set paths [find_timing_paths $side [get_ports $ports] -path_delay $delay -scenes $corner \
+      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    set slack [expr { [llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none" }]
+    set name [expr { [llength $paths] ? [get_full_name [get_property [lindex $paths 0] [expr {$side eq "-from" ? "startpoint" : "endpoint"}]]] : "-" }]
+    append line [format " %s %s ps (%s)" [expr { $delay eq "max" ? "setup" : "hold" }] $slack $name]
+  }
+  puts $report $line
+}
+
 proc trace_path { report title args } {
   with_output_to_variable text [list report_checks {*}$args -format full_clock_expanded -fields {slew cap} -digits 1]
   puts $report "## $title\n$text"
