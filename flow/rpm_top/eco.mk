@@ -171,7 +171,7 @@ eco-ab: $(ECO_AB_FINAL_FILES) $(ECO_AB_BUILD)/routed.png
 
 # ECO A ON ECO B CHECKS
 # As for ECO B, with both changes' constraints: the channel's pins stay where ECO B put them, in the
-# committed order.
+# committed order (the first line of the pin order names the DEF it was read from).
 .PHONY: check-eco-ab check-eco-ab-pin-order
 check-eco-ab: check-eco-ab-pin-order
 	$(MAKE) --no-print-directory -k check-vt-top check-top-floorplan check-flat-timing check-scan-shift-top \
@@ -183,8 +183,19 @@ check-eco-ab: check-eco-ab-pin-order
 check-eco-ab-pin-order:
 	@mkdir -p $(BUILD)/checks/eco_ab
 	python3 scripts/pin_order.py $(ECO_AB_FINAL)/rpm_top.def --output $(BUILD)/checks/eco_ab/pin_order.txt
-	diff $(ECO_B_PIN_ORDER) $(BUILD)/checks/eco_ab/pin_order.txt
-	@echo "check-eco-ab-pin-order: PASS ($(ECO_B_PIN_ORDER) matches $(ECO_AB_FINAL)/rpm_top.def)"
+	tail -n +2 $(ECO_B_PIN_ORDER) > $(BUILD)/checks/eco_ab/pin_order_committed.txt
+	tail -n +2 $(BUILD)/checks/eco_ab/pin_order.txt | diff $(BUILD)/checks/eco_ab/pin_order_committed.txt -
+	@echo "check-eco-ab-pin-order: PASS ($(ECO_B_PIN_ORDER) matches $(ECO_AB_FINAL)/rpm_top.def below its header line)"
+
+# The bad input is a layout with the channel's pins on the south edge.
+.PHONY: test-check-eco-ab-pin-order
+test-check-eco-ab-pin-order:
+	@mkdir -p $(CHECKS)/tests
+	python3 scripts/pin_order.py tests/cases/wide_channel.def --output $(CHECKS)/tests/wide_channel_ab_pins.txt
+	tail -n +2 $(ECO_B_PIN_ORDER) > $(CHECKS)/tests/pin_order_committed.txt
+	tail -n +2 $(CHECKS)/tests/wide_channel_ab_pins.txt | diff -q $(CHECKS)/tests/pin_order_committed.txt - > /dev/null; \
+	    test $$? -eq 1
+	@echo "wide_channel: its pin order below the header differs from $(ECO_B_PIN_ORDER), caught"
 
 .PHONY: signoff-eco-ab
 signoff-eco-ab:
@@ -203,7 +214,7 @@ trace-ports-$(1):
 	    TRACE_SETUP="$(4)" TRACE_HOLD="$(5)" > build/trace/$(1)/port_trace.log 2>&1 \
 	    || { tail -20 build/trace/$(1)/port_trace.log; exit 1; }
 endef
-TRACE_CHANNEL = dc_inv_addr[2] dc_inv_addr[4] dc_note_addr[3]
+TRACE_CHANNEL = dc_inv_addr[2] dc_inv_addr[4] dc_note_addr[3] dc_note_credit
 $(eval $(call port_trace,base,eco,constraints/rpm_top_func.sdc,worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
 $(eval $(call port_trace,eco_a,eco_a,$(ECO_A_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
 $(eval $(call port_trace,eco_b,eco_b,$(ECO_B_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
@@ -252,7 +263,7 @@ $(eval $(call port_trace_flat,eco_ab,$(ECO_AB_FINAL),$(ECO_AB_SDC)))
 # The side-by-side tables of the traced paths of a revision (scripts/trace_table.py), from the three
 # traces above, in build/trace/REVISION/table.rst.
 TRACE_TABLE_PATHS = setup:worst-lookup-input setup:lk_req_addr[54] setup:lk_req_addr[70] setup:dc_inv_addr[2] \
-    setup:dc_inv_addr[4] setup:dc_note_addr[3] hold:worst-input hold:lk_req_addr[156] hold:dc_inv_addr[4]
+    setup:dc_inv_addr[4] setup:dc_note_addr[3] setup:dc_note_credit hold:worst-input hold:lk_req_addr[156] hold:dc_inv_addr[4]
 define trace_table
 .PHONY: trace-table-$(1)
 trace-table-$(1):
