@@ -6,7 +6,8 @@ The plan was reviewed before any design work, from the requirements and the plan
 Concrete cases were worked through it, and only faults shown with a failing case were reported.
 A second review of the plan added five more cases (R2-1 to R2-5). Each fault below held for the
 plan, and the specification was changed as shown. R3-1 was found in a review of the RTL after the
-base was signed off, and fixed in the RTL.
+base was signed off, and fixed in the RTL. R4-1 and R4-2 were found by reading the release 1.0
+records: R4-1 was fixed in the specification and the project's timers, and R4-2 stays open.
 
 The column Covered by names the testbench run, model or layout run that covers each row. Testbench
 runs are named by their test (``test=walk`` and so on). The two Murphi models (``make model``) are
@@ -173,6 +174,32 @@ models by ``make model``. DR-7 is shown by the placed timing in run record top-0
        but the second. ``test=core_reset`` and the other reset runs with the bench's bound moved
        to the third edge.
      - passes
+
+   * - R4-1
+     - On ECO B's layout the channel's worst output read +9.2 ps in the layout timer and +59.4 ps at
+       sign-off, and the flat check read the channel inputs at -36.5 ps and ECO A's lookup inputs
+       at -37.3 ps without judging them. The ECO repairs were sized against one timer and the
+       notes quoted another, so integration could not tell which margin holds.
+     - medium
+     - The specification defines where a port budget counts from: the clock pin plus the mean
+       insertion delay of the block's own registers, with no derate on it (specification, Clocks
+       and modes, Port budget reference). The ECO scripts' reports and the flat check read port
+       paths against that mean (``scripts/port_reference.tcl``), and the flat check judges them.
+       The sign-off's timing step reads outputs against a derated reference; it stays open as a
+       'tool:' row in ``signoff/pending``.
+     - Run corr-01: the listed paths line by line in the layout timer, the sign-off's timer and
+       the flat check, each reading. ``make test-flat-timing-ports``: the flat check fails on a
+       channel budget 50 ps tighter.
+     - passes
+   * - R4-2
+     - The top's registers see about 470 ps of clock insertion at SS, and most hold buffers stand
+       behind input ports (1,598 of 1,945 in top-05), up to seven on one channel input. ECO B
+       had to remove 238 of them to meet 50%.
+     - low
+     - None in release 1.1: the base is frozen under the ECOs. A later base shortens the trunk and
+       revisits the port hold margins on the reference of R4-1.
+     - not covered
+     - open
 
 Checked and found to hold
 =========================

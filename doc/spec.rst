@@ -990,6 +990,15 @@ and the visibility margins of the base hold unchanged after ECO B. The figures f
 stage in Credit loops and in Lookup latency and visibility stay as the plan's margin analysis, in
 case a later floorplan moves the controller further.
 
+A chip that takes the home agent's next revision and the moved controller together needs one
+database with both changes: ECO A on ECO B. It is ECO A's script run on ECO B's routed database,
+with both changes' constraints (``lk_*`` at 65%, ``dc_*`` at 50%). The frozen limits count against
+the base, which was signed off: the slices and the top's clock tree untouched, both changes
+together within the same 6% of the top's instances, no clock cell added, removed, resized or
+moved, and the pins as ECO B leaves them. ECO A's repair finds its endpoints from the lookup ports
+and its cells from each endpoint's worst path, so it needs no list from the ECO A run; ECO B
+changed only the channel's paths, and the repair finds the same cells on the lookup paths.
+
 Protocol models
 ===============
 
