@@ -249,13 +249,14 @@ ci-slice-function:
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_slice
 
 # SIGN-OFF
-# Rebuilds the slice, the base top and both ECOs to GDS with their hand-off views, runs the sign-off
-# command on each and then the project's own checks. It runs outside CI, and every step runs even after
-# an earlier one fails. Steps joined by + run side by side: the slice's sign-off beside the top's flow,
-# both ECOs and the hand-off views, and at the end the project's checks on each top layout and the
-# check of the top's Liberty views against the routed netlists. The three
-# sign-offs of the top run one at a time, each with SIGNOFF_TOP_CORES threads: three side by side ran
-# out of the machine's 47 GB. RELEASE=1 (make release) gives each run the release bars.
+# Rebuilds the slice, the base top and the three ECO revisions (ECO A, ECO B, ECO A on ECO B) to GDS with
+# their hand-off views, runs the sign-off command on each and then the project's own checks. It runs
+# outside CI, and every step runs even after an earlier one fails. Steps joined by + run side by side: the
+# slice's sign-off beside the top's flow, the ECOs and the hand-off views, and at the end the project's
+# checks on each top layout and the check of the top's Liberty views against the routed netlists. The four
+# sign-offs of the top run one at a time, each with SIGNOFF_TOP_CORES threads: three side by side ran out
+# of the machine's 47 GB, and one alone took up to 21.8 GB (of 47) at 11 threads. RELEASE=1 (make release)
+# gives each run the release bars.
 SIGNOFF_TOP_CORES := 13
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SIGNOFF_STEPS := slice-final slice-views handoff-slice signoff-slice+build-tops signoff-top signoff-eco-a \

@@ -2,62 +2,74 @@
 Integration notes
 =================
 
-Vela-RPM is delivered as one hard block, ``rpm_top``, with eight hardened slices inside, in three
-revisions: the base, ECO A (lookup budgets at 65%) and ECO B (the DRAM-cache channel on the east
-edge at 50%). The die is 674.192 x 371.960 um (250,772 um2) in every revision. Signals are routed
+Vela-RPM is delivered as one hard block, ``rpm_top``, with eight hardened slices inside, in four
+revisions: the base, ECO A (lookup budgets at 65%), ECO B (the DRAM-cache channel on the east edge
+at 50%) and ECO A on ECO B, which carries both changes. The die is 674.192 x 371.960 um (250,772 um2) in every revision. Signals are routed
 on M1 to M7 inside the block, and M8 and M9 carry its power grid, which is fed from a bump grid on
 M9. These notes cover what the chip team needs to place and connect each revision. The ports and
 registers are specified in the Interface specification, and the design in the Vela-RPM
 specification. Where a figure is given, it names the run that made it.
 
-The three revisions
-===================
+The revisions
+=============
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 21 21 21 21
 
    * -
      - base
      - ECO A
      - ECO B
+     - ECO A on ECO B
    * - start
      - synthesis of the RTL
      - the base's routed database
      - the base's routed database
+     - ECO B's routed database
    * - what changes
      - (none)
      - 110 cells swapped from RVT to LVT on the lookup port paths
      - the 97 ``dc_*`` pins move to the east edge; 257 repeaters added, 238 hold buffers
        removed, 103 cells resized, 18 moved
+     - ECO B's changes, and ECO A's 110 swaps on the lookup port paths (726 changed instances against
+       the base)
    * - ``lk_*`` budget (chip's share)
      - 58% of 889 ps
      - 65% of 889 ps
      - 58% of 889 ps
+     - 65% of 889 ps
    * - ``dc_*`` budget (chip's share)
      - 42% of 889 ps
      - 42% of 889 ps
+     - 50% of 889 ps
      - 50% of 889 ps
    * - ``dc_*`` pins
      - south edge, M5, x 505.644 to 528.876 um
      - as the base
      - east edge, M4, y 1.020 to 24.060 um
+     - as ECO B
    * - cycle timing at the pins
      - Interface specification
      - as the base
+     - as the base (no register stage)
      - as the base (no register stage)
    * - sign-off
      - ``signoff/rpm_top.toml``
      - ``signoff/rpm_top_eco_a.toml``
      - ``signoff/rpm_top_eco_b.toml``
+     - ``signoff/rpm_top_eco_ab.toml``
    * - hand-off folder
      - ``build/handoff/base``
      - ``build/handoff/eco_a``
      - ``build/handoff/eco_b``
+     - ``build/handoff/eco_ab``
 
 ECO A and ECO B each start from the base's routed database, as the plan decides (ECO B does not
-start from ECO A): ECO B keeps the base's lookup budgets, and ECO A the base's channel pins. Both
-changes together would be one more revision, which has not been built or signed off.
+start from ECO A): ECO B keeps the base's lookup budgets, and ECO A the base's channel pins. The
+chip that takes the home agent's next revision and the moved controller together uses ECO A on
+ECO B: ECO A's script run on ECO B's routed database with both changes' constraints, counted and
+frozen against the base.
 
 Clocks
 ======
@@ -126,7 +138,7 @@ invalidation credit per command in command order without waiting for notificatio
 reset with the block's core. The map is correct only under these rules. A notification without a
 credit and an invalidation credit beyond 16 are logged in ``ERROR_LOG``.
 
-Credits of the DRAM-cache channel, the same in all three revisions:
+Credits of the DRAM-cache channel, the same in all four revisions:
 
 - Notifications (controller to block): a pool of 16. The controller's counter starts at 0 after
   its reset; the block sends 16 ``dc_note_credit`` pulses once every slice has cleared its arrays,
@@ -142,9 +154,30 @@ Pins
 
 Every lookup and DRAM-cache port goes straight to a flop next to its pin, with no logic between
 pin and flop. The block is timed with a ``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each
-output. Port budgets are input and output delays against the mean clock arrival at the port
-registers, so the chip owns the stated share of the period. Each revision was signed off at the
-budgets of the table above; all other ports are the same in all three.
+output. Each revision was signed off at the budgets of the table above; all other ports are the
+same in all four.
+
+Every budget counts from one instant at each corner: the clock's edge at the block's clock pin
+plus the mean insertion delay of the top's own registers, with no derate on it (Vela-RPM
+specification, Clocks and modes, Port budget reference). The chip owns its share of the period
+from that instant: an input's data must be at the pin that long after it, counted with the chip's
+own derates, and an output's data is at the pin the block's share of the period before the next
+one. The chip balances the flops that face the block to that instant. The first line of each
+Liberty view states it for the view's corner; in all four revisions it is:
+
+===========  ===================  ===================
+Corner       ``clk``              ``apb_pclk``
+===========  ===================  ===================
+slow (SS)    pin + 470.6 ps       pin + 550.9 ps
+typical      pin + 365.8 ps       pin + 397.3 ps
+fast (FF)    pin + 306.5 ps       pin + 306.4 ps
+===========  ===================  ===================
+
+These come from the views' sessions, which have no driving cell on the clock pin; behind the
+``BUFx4_ASAP7_75t_L`` of the block's own constraints the clock tree reads 3.3 ps later at SS (473.9
+ps). The block's margins against these budgets are in the README and run corr-01. The sign-off's
+timing step reads outputs against a register's derated arrival instead of the mean, about 35 ps
+over their margin at SS, so its output figures are not the margins (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -157,11 +190,12 @@ budgets of the table above; all other ports are the same in all three.
    * - lookup (``lk_*``)
      - 264
      - north, M5, x 177.804 to 394.284 um
-     - 58% of 889 ps; 65% in ECO A
+     - 58% of 889 ps; 65% in ECO A and in ECO A on ECO B
    * - DRAM-cache channel (``dc_*``)
      - 97
-     - south, M5, x 505.644 to 528.876 um; in ECO B east, M4, y 1.020 to 24.060 um
-     - 42% of 889 ps; 50% in ECO B
+     - south, M5, x 505.644 to 528.876 um; in ECO B and ECO A on ECO B east, M4, y 1.020 to
+       24.060 um
+     - 42% of 889 ps; 50% in ECO B and in ECO A on ECO B
    * - APB (``apb_*``)
      - 83
      - west, M4, y 184.620 to 346.860 um
@@ -192,17 +226,20 @@ sources. A package with sparser bumps over the block needs the drop judged again
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - On the workload (``test=workload``, TT)
      - base (top-11)
      - ECO A (eco-a-02)
      - ECO B (eco-b-01)
+     - ECO A on ECO B (eco-ab-01)
    * - power from VDD, returned on VSS
      - 495.26 mW
      - 495.27 mW
      - 495.29 mW
+     - 495.29 mW
    * - of it, the eight slices (60.29 mW each, slice-11)
+     - 482.3 mW
      - 482.3 mW
      - 482.3 mW
      - 482.3 mW
@@ -210,7 +247,9 @@ sources. A package with sparser bumps over the block needs the drop judged again
      - 1.29%
      - 1.29%
      - 1.29%
+     - 1.29%
    * - static drop, VSS (limit 2%)
+     - 1.16%
      - 1.16%
      - 1.16%
      - 1.16%
@@ -251,9 +290,9 @@ that no clock mux switches under running logic. The SRAM macros are not on the c
 block has no memory BIST. Only functional and shift timing is closed. A capture cycle
 (``scan_mode`` = 1, ``scan_en`` = 0) is not a separately timed mode.
 
-The chains are the same in all three revisions, since neither ECO adds or removes a flop. Their
+The chains are the same in all four revisions, since no ECO adds or removes a flop. Their
 lengths, as the scan shift check traced and shifted them (``make check-scan-shift-top`` on top-11,
-eco-a-02 and eco-b-01), 46,532 flops in all:
+eco-a-02, eco-b-01 and eco-ab-01), 46,532 flops in all:
 
 =====  ======  =====  ======  =====  ======  =====  ======
 chain  flops   chain  flops   chain  flops   chain  flops
@@ -270,8 +309,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds, for each revision, the folder ``build/handoff/REVISION`` (``base``,
-``eco_a``, ``eco_b``) from that revision's routed database. It needs the layouts, which ``make
-top-final``, ``make eco-a`` and ``make eco-b`` build (``make signoff`` builds all of them).
+``eco_a``, ``eco_b``, ``eco_ab``) from that revision's routed database. It needs the layouts, which
+``make top-final``, ``make eco-a``, ``make eco-b`` and ``make eco-ab`` build (``make signoff``
+builds all of them).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +334,8 @@ top-final``, ``make eco-a`` and ``make eco-b`` build (``make signoff`` builds al
      - the top's abstract: size, pins, obstructions and power pins
    * - ``rpm_top_slow.lib``, ``rpm_top_typical.lib``, ``rpm_top_fast.lib``
      - the top's timing model at each corner, each written in a session with that corner alone,
-       from the functional constraints without ``set_driving_cell``
+       from the functional constraints without ``set_driving_cell``; its first line names the
+       instant from which the port budgets count at that corner (Pins)
    * - ``pin_order.txt``
      - each port with its direction, edge, layer, position and bit
    * - ``rpm_slice.lef``, ``rpm_slice_*.lib``
@@ -312,12 +353,13 @@ manifests.
 Using the top's Liberty views
 -----------------------------
 
-``make check-handoff-views`` times every port of each of the nine views as a chip's timer would:
+``make check-handoff-views`` times every port of each of the twelve views as a chip's timer would:
 the view inside a wrapper with the top's ports, against the routed netlist with its SPEF, at the
 same corner and with the same constraints (``constraints/rpm_top_view_check.sdc``: both clocks,
 functional mode, a zero port delay against each port's clock, 5 fF loads and the sign-off's 5%
-derates). Of 822 port slacks in each view, the largest difference was under 1 ps in all nine (base
-slow: setup 0.86 ps at ``apb_prdata[28]``, hold 0.80 ps at ``dc_inv_valid``; run handoff-01). What
+derates). Of 822 port slacks in each view, the largest difference was under 1 ps in all of them
+(base slow: setup 0.86 ps at ``apb_prdata[28]``, hold 0.80 ps at ``dc_inv_valid``; run handoff-01;
+ECO A on ECO B: 0.87 ps at most, run eco-ab-01). What
 a user of the views should know:
 
 - Propagate the clocks into the block's clock pins. The model carries the block's clock trees as
@@ -327,6 +369,9 @@ a user of the views should know:
   a chip's derate does not touch; its clock-to-output arcs do not, and the chip's derate scales
   them as in the netlist. Without derates in the chip's constraints, the outputs read about 40 ps
   more slack than the netlist gives.
+- The first line of each view names the instant from which the budgets count at its corner
+  (Pins). The model's arcs count from the clock pin, so a chip that sets its own port delays
+  against that instant times the block's share as the block was signed off.
 - ``rst_n`` and ``apb_presetn`` have no hold check in the model, since the block's constraints
   take hold from them out; both are bounded in setup to their synchronisers.
 - ``scan_out[15:0]`` have no timing arcs in the functional model, where ``scan_mode`` holds them
@@ -367,6 +412,16 @@ adds none. For the controller this means:
   ``c+1``;
 - only the pins' places and the budgets change, and ECO B has its own views.
 
+ECO A on ECO B
+--------------
+
+For a chip that takes the home agent's next revision and the moved controller together: ECO A's
+script run on ECO B's routed database, with both changes' constraints (``make eco-ab``). ECO B
+changed only the channel's paths, so the script made the same 110 swaps on the lookup paths as on
+the base, and routed no net again. Against the base it changes 726 instances of the 1,473 allowed
+(ECO B's 616 and ECO A's 110); the pins are ECO B's, and the cycle timing, credits and latency are
+those of the base (run eco-ab-01).
+
 Hold after both ECOs is repaired under a setup guard and, where many endpoints share a start
 point, at that start point. This follows the EETOP forum thread "关于setup和hold violation修复"
 (on setup and hold violation repair) and the article on hold violation repair methods, section
@@ -376,7 +431,7 @@ since no clock cell may move.
 Weak points that stand
 ======================
 
-These hold for all three revisions unless a revision is named.
+These hold for all four revisions unless a revision is named.
 
 - The SRAM macros have one timing view, of typical style, used at every corner with a 10% derate
   (the slice's constraints). Their power is the requirements' estimate, not a model.
@@ -388,11 +443,11 @@ These hold for all three revisions unless a revision is named.
   flops and macros the flat check has +40.5 ps (base, top-11).
 - Hold has +6.2 ps at sign-off in shift mode at FF in every revision, and +5.2 ps in the flat
   check (shift mode, SS, base).
-- In the layout timer ECO A leaves the lookup paths +8.2 ps (setup) and +8.7 ps (hold), and ECO B
-  the channel paths +8.9 ps (inputs) and +9.2 ps (outputs); the sign-off reads +59.4 ps on ECO B's
-  channel outputs, and the 50 ps between the two timers was not traced. In the flat check, whose
-  mean clock arrival takes in the slices' registers, port paths read negative (lookup -12.7 ps in
-  the base, -37.3 ps in ECO A; channel -36.5 ps in ECO B); that check does not judge ports.
+- Against the budgets' reference (Pins; run corr-01) the tightest port paths are ECO A's lookup
+  outputs, +26.8 ps at SS (+26.9 ps in ECO A on ECO B), and ECO B's channel outputs, +23.2 ps; the
+  tightest input hold is +30.2 ps at FF (``lk_req_addr[156]``) in every revision. The sign-off
+  reads outputs about 35 ps over these margins (+63.1 ps and +59.4 ps), since it times them
+  against a register's derated arrival; the flat check's figures stand in for them.
 - The Liberty views are exact to under 1 ps only with propagated clocks and with the block's 5%
   derates in the chip's constraints (Using the top's Liberty views).
 - One layout draw of each revision; the flow repeats it exactly at a fixed thread count, but no

@@ -1,4 +1,62 @@
-===========
+=============
+Release notes
+=============
+
+Release 1.1 (in preparation)
+============================
+
+Release 1.1 adds one revision and one correction to release 1.0, which stays as it is: commit
+aaac0d4 still builds it (``make release`` in a clone of that commit), and its RTL, patches,
+scripts' repairs and layouts are unchanged. Release 1.1 has not been released: its release run
+(``make release`` in a fresh clone, five sign-offs with the release bars) has not been made.
+
+What changed
+------------
+
+- ECO A on ECO B (``rpm_top_eco_ab``), the revision with both late changes, for a chip that takes
+  the home agent's next revision and the moved controller together (run eco-ab-01).
+- The reference of the port budgets is defined (Vela-RPM specification, Clocks and modes, Port
+  budget reference), and the project's own timers read port paths against it: the ECO scripts'
+  reports and the flat check, which now judges port paths (run corr-01). The port margins in the
+  README are on that reference. Each hand-off Liberty view's first line names the reference for
+  its corner; the views are otherwise unchanged.
+- The sign-off's timing step reads outputs against a derated reference, about 35 ps over their
+  margin at SS; ``signoff/pending`` holds a 'tool:' row for its output items, and the flat check's
+  ports items stand in.
+- ``make signoff`` and ``make release`` cover five configurations.
+
+What each revision is
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Revision
+     - Start and script
+     - Change against the base
+     - Sign-off
+   * - slice, base, ECO A, ECO B
+     - as in release 1.0
+     - as in release 1.0 (the same layouts: their DEFs and netlists rebuilt equal)
+     - the release 1.0 runs; not run again for release 1.1 yet
+   * - ECO A on ECO B ``rpm_top_eco_ab``
+     - ECO B's routed database; ``flow/rpm_top/eco_ab.tcl``, which runs ECO A's script
+       (``eco_a.tcl`` with ``eco_paths.tcl``), with both constraints patches (``make eco-ab``)
+     - ECO B's 616 changes and ECO A's 110 swaps: 726 changed instances (257 added, 238 removed,
+       213 resized, 18 moved), of 1,473 allowed
+     - ``signoff/rpm_top_eco_ab.toml``: ``SIGNOFF PASS``, 31 checks passed (run eco-ab-01)
+
+What was not checked
+--------------------
+
+- The release run of 1.1 has not been made, so no 1.1 figure comes from a fresh clone yet.
+- Everything listed under release 1.0 below stands for every revision, except that ECO A and ECO B
+  together are now built and signed off, and the flat check now judges port paths.
+- The sign-off's output figures are over their margin by the reference register's variation; the
+  slice's own port budgets go through the same step, which was found by reasoning and not traced.
+- ECO A on ECO B was signed off in the working build, not in a fresh clone.
+
 Release 1.0
 ===========
 
@@ -15,7 +73,7 @@ clone can run ``make top-final`` or ``make handoff`` without ``make slice-final`
 6a3aceb). None of them changes a built file, so the release's figures hold for them.
 
 What each revision is
-=====================
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +112,7 @@ proved them equal to the ones it judged (its ``rebuilt`` check). The manifests o
 folders are in the run record.
 
 Figures of the release
-======================
+----------------------
 
 The release run repeated every recorded figure within the 2% of the sign-off's record check; the
 layouts are those of the runs that the README's table names.
@@ -95,7 +153,7 @@ layouts are those of the runs that the README's table names.
 The slice: setup +43.1 ps, hold +9.7 ps, 60.29 mW, static drop 0.51% (slice-11).
 
 What was not checked
-====================
+--------------------
 
 In plain words, what this release does not prove:
 

@@ -82,7 +82,23 @@ Run        Start       Result              WNS (ps)  Hold      Ports     Changed
 eco-a-01   top-10      sign-off PASS       0.0 l     +5.4 sh   +7.5      1,091        lookup budgets at 65%
 eco-a-02   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.2      110          the same script on the new base
 eco-b-01   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.9 dc   616          channel pins east at 50%
+eco-ab-01  eco-b-01    sign-off PASS       0.0 l     +6.2 sh   +23.2 m   726          ECO A on ECO B, both budgets
 =========  ==========  ==================  ========  ========  ========  ===========  ===============================
+
+From eco-ab-01 on, the port figure is the worst of the changed ports against the budgets' reference
+(the mean clock arrival, marked m; run corr-01), and the changed instances count against the base.
+
+Correlation
+-----------
+
+========== ========== ============================================================ ======================
+Run        Start      Result                                                       Record
+========== ========== ============================================================ ======================
+corr-01    top-11,    port paths traced in the layout timer, the sign-off's timer  port budgets'
+           eco-a-02,  and the flat check: the sign-off reads outputs 35.5 ps over   reference
+           eco-b-01,  their margin (setup, SS); against the mean the project's
+           eco-ab-01  timers agree to 0.1 ps and no port path is negative
+========== ========== ============================================================ ======================
 
 Hand-off
 --------

@@ -56,6 +56,26 @@ rpm_top_eco_a,setup_slack_ns,0
 rpm_top_eco_a,synth_cells,14539
 rpm_top_eco_a,timed_endpoints,17266
 rpm_top_eco_a,wire_length_um,509495
+rpm_top_eco_ab,bench_cycles,10925
+rpm_top_eco_ab,bench_lookup_rate,4
+rpm_top_eco_ab,bench_lookup_rate_lower,4
+rpm_top_eco_ab,bench_lookup_rate_upper,4
+rpm_top_eco_ab,bench_mixed_end_ns,8797
+rpm_top_eco_ab,bench_mixed_start_ns,5241
+rpm_top_eco_ab,cell_area_um2,3396.34
+rpm_top_eco_ab,core_area_um2,250657
+rpm_top_eco_ab,die_area_um2,250772
+rpm_top_eco_ab,eco_changes,726
+rpm_top_eco_ab,excepted_endpoints,474
+rpm_top_eco_ab,exceptions,15
+rpm_top_eco_ab,hold_slack_ns,0.006209
+rpm_top_eco_ab,max_delays_ns,10.889
+rpm_top_eco_ab,period_ns,0.889
+rpm_top_eco_ab,power_mw,495.289
+rpm_top_eco_ab,setup_slack_ns,0
+rpm_top_eco_ab,synth_cells,14539
+rpm_top_eco_ab,timed_endpoints,17266
+rpm_top_eco_ab,wire_length_um,525833
 rpm_top_eco_b,bench_cycles,10925
 rpm_top_eco_b,bench_lookup_rate,4
 rpm_top_eco_b,bench_lookup_rate_lower,4
