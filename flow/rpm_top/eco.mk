@@ -214,11 +214,11 @@ trace-ports-$(1):
 	    TRACE_SETUP="$(4)" TRACE_HOLD="$(5)" > build/trace/$(1)/port_trace.log 2>&1 \
 	    || { tail -20 build/trace/$(1)/port_trace.log; exit 1; }
 endef
-TRACE_CHANNEL = dc_inv_addr[2] dc_inv_addr[4] dc_note_addr[3] dc_note_credit
-$(eval $(call port_trace,base,eco,constraints/rpm_top_func.sdc,worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
-$(eval $(call port_trace,eco_a,eco_a,$(ECO_A_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
-$(eval $(call port_trace,eco_b,eco_b,$(ECO_B_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
-$(eval $(call port_trace,eco_ab,eco_ab,$(ECO_AB_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
+TRACE_PORTS = dc_inv_addr[2] dc_inv_addr[4] dc_note_addr[3] dc_note_credit lk_req_ready[1]
+$(eval $(call port_trace,base,eco,constraints/rpm_top_func.sdc,worst-lookup-input $(TRACE_PORTS),worst-input dc_inv_addr[4]))
+$(eval $(call port_trace,eco_a,eco_a,$(ECO_A_SDC),worst-lookup-input $(TRACE_PORTS),worst-input dc_inv_addr[4]))
+$(eval $(call port_trace,eco_b,eco_b,$(ECO_B_SDC),worst-lookup-input $(TRACE_PORTS),worst-input dc_inv_addr[4]))
+$(eval $(call port_trace,eco_ab,eco_ab,$(ECO_AB_SDC),worst-lookup-input $(TRACE_PORTS),worst-input dc_inv_addr[4]))
 
 # The same paths in the timer that the sign-off runs, on the layout and parasitics of a sign-off run's
 # timing step (TRACE_SIGNOFF_RUN, e.g. build/signoff/rpm_top_eco_b), at SS for setup and at FF for hold,
@@ -239,14 +239,14 @@ trace-ports-sta-$(1):
 	    > build/trace/$(1)/sta_$$(corner)/port_trace_$$(reading).log 2>&1 \
 	    || { tail -20 build/trace/$(1)/sta_$$(corner)/port_trace_$$(reading).log; exit 1; };))
 endef
-$(eval $(call port_trace_sta,eco_b,$(ECO_B_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
-$(eval $(call port_trace_sta,eco_a,$(ECO_A_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
-$(eval $(call port_trace_sta,eco_ab,$(ECO_AB_SDC),worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
-$(eval $(call port_trace_sta,base,constraints/rpm_top_func.sdc,worst-lookup-input $(TRACE_CHANNEL),worst-input dc_inv_addr[4]))
+$(eval $(call port_trace_sta,eco_b,$(ECO_B_SDC),worst-lookup-input $(TRACE_PORTS),worst-input dc_inv_addr[4]))
+$(eval $(call port_trace_sta,eco_a,$(ECO_A_SDC),worst-lookup-input $(TRACE_PORTS),worst-input dc_inv_addr[4]))
+$(eval $(call port_trace_sta,eco_ab,$(ECO_AB_SDC),worst-lookup-input $(TRACE_PORTS),worst-input dc_inv_addr[4]))
+$(eval $(call port_trace_sta,base,constraints/rpm_top_func.sdc,worst-lookup-input $(TRACE_PORTS),worst-input dc_inv_addr[4]))
 
 # The same paths in the flat check (scripts/flat_timing.tcl), which sets each port delay against the mean
 # clock arrival of the top's registers. $(1) revision, $(2) its final folder, $(3) its functional constraints.
-TRACE_FLAT_SETUP = lk_req_addr[54] lk_req_addr[70] $(TRACE_CHANNEL)
+TRACE_FLAT_SETUP = lk_req_addr[54] lk_req_addr[70] $(TRACE_PORTS)
 TRACE_FLAT_HOLD = lk_req_addr[156] dc_inv_addr[4]
 define port_trace_flat
 .PHONY: trace-ports-flat-$(1)
@@ -263,7 +263,7 @@ $(eval $(call port_trace_flat,eco_ab,$(ECO_AB_FINAL),$(ECO_AB_SDC)))
 # The side-by-side tables of the traced paths of a revision (scripts/trace_table.py), from the three
 # traces above, in build/trace/REVISION/table.rst.
 TRACE_TABLE_PATHS = setup:worst-lookup-input setup:lk_req_addr[54] setup:lk_req_addr[70] setup:dc_inv_addr[2] \
-    setup:dc_inv_addr[4] setup:dc_note_addr[3] setup:dc_note_credit hold:worst-input hold:lk_req_addr[156] hold:dc_inv_addr[4]
+    setup:dc_inv_addr[4] setup:dc_note_addr[3] setup:dc_note_credit setup:lk_req_ready[1] hold:worst-input hold:lk_req_addr[156] hold:dc_inv_addr[4]
 define trace_table
 .PHONY: trace-table-$(1)
 trace-table-$(1):
