@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 corr-01: port paths in three timers, on one reference
-====================================================
+=====================================================
 
 Review finding R4-1: the three timers read the same port paths far apart (ECO B's channel outputs
 +9.2 ps in the layout timer and +59.4 ps at sign-off; the flat check's port paths negative and not
@@ -10,7 +10,8 @@ the correction.
 Run
 ===
 
-- Commit: 2c4a7a2 for the traces and ``runs/corr_01_paths.rst``. The layouts are this machine's
+- Commit: a641aaf for the traces and ``runs/corr_01_paths.rst`` (2c4a7a2 for all but
+  ``lk_req_ready[1]``, whose rows a641aaf added; the other rows came out the same). The layouts are this machine's
   build from an empty build folder: slice, base, ECO A and ECO B, whose DEFs and netlists equal
   those of release 1.0 (the hand-off views compared equal but for their first line), and ECO A on
   ECO B (run eco-ab-01).
@@ -35,8 +36,8 @@ Run
 Where the timers part
 =====================
 
-ECO B, SS, the worst channel output (all figures in ps; the reference is the time after the clock
-edge from which the budget counts in that reading)::
+ECO B, SS, ``dc_inv_addr[4]``, the sign-off's worst channel output (all figures in ps; the
+reference is the time after the clock edge from which the budget counts in that reading)::
 
   timer and reading                    reference  CRPR  data arrival  required  slack
   layout timer, reference register       438.4    21.5     863.1        877.4    14.3
@@ -61,12 +62,19 @@ output, hold                 late arrival, less CRPR             early arrival, 
 ===========================  ==================================  ==================================
 
 The layout timer treats the reference register as the far side's launching or capturing clock,
-with on-chip variation against the block: every reading lies on the safe side of the mean. The
-sign-off's timer gives the reference register the same early or late side as the data path, so
+with on-chip variation against the block, and removes the pessimism of the clock path that the
+reference register shares with the block's own register. Its input checks lie on the safe side of
+the mean. Its output checks do so only where the two registers share little of the tree:
+for ``lk_req_ready[1]`` in ECO A, whose register shares the tree with the reference register down
+to its last branches, CRPR is 63.3 ps and the output reads 54.7 ps against 26.8 ps on the mean
+(``runs/corr_01_paths.rst``). Every one of its readings lies on the safe side of the sign-off's,
+since CRPR never exceeds the late less the early arrival. The sign-off's timer gives the reference register the same early or late side as the data path, so
 its outputs read the register's variation over their margin (setup +35.5 ps at SS on ECO B, hold
-+21.0 ps at FF) and its inputs under it. That is the 50 ps between the two on ECO B's outputs:
-35.5 ps on the sign-off's side and 14.0 ps (mean less early arrival less CRPR) on the layout
-timer's, with the rest from the two timers' delays.
++21.0 ps at FF) and its inputs under it. That is the gap between the two on ECO B's outputs: on
+``dc_inv_addr[4]`` they read 14.3 ps and 59.4 ps, of which 35.5 ps is the sign-off's side, 14.0 ps
+the layout timer's (the mean less the early arrival less CRPR), and -4.5 ps the two timers' delays.
+The review's 50 ps compared the worst output of each, ``dc_inv_addr[5]`` at 9.2 ps and
+``dc_inv_addr[4]`` at 59.4 ps.
 
 ECO B, SS, ``dc_note_addr[3]`` (input)::
 
@@ -84,6 +92,15 @@ ECO A, SS, the worst lookup input (``lk_req_addr[54]`` in the layout timer and t
   layout timer, mean                     473.9     0.0    1241.2       1284.8    43.6
   sign-off's timer, mean                 483.0     0.0    1244.2       1287.7    43.5
   flat check, mean                       473.9     0.0    1241.2       1284.8    43.6
+
+ECO A, SS, ``lk_req_ready[1]``, the tightest lookup output against the mean, whose register shares
+the clock tree with the reference register down to its last branches::
+
+  layout timer, reference register       438.4    63.3     731.1        785.9    54.7
+  sign-off's timer, reference register   517.0     0.0     738.0        801.1    63.1
+  layout timer, mean                     473.9     0.0     731.1        758.0    26.8
+  sign-off's timer, mean                 483.0     0.0     738.0        767.1    29.1
+  flat check, mean                       473.9     0.0     731.1        758.0    26.8
 
 ECO B, FF, the worst input hold (``lk_req_addr[156]``), and ``dc_inv_addr[4]``'s hold::
 
@@ -135,9 +152,10 @@ Fix
   test-flat-timing-ports`` runs it on ECO B with the channel's budget 50 ps tighter: ``FAIL
   ports_setup_func_SS: worst slack -26.8 ps ... to dc_inv_addr[5]``, with every other item
   passing.
-- The ECO scripts keep their repair as it was, since their reading lies on the safe side of both
-  the mean and the sign-off, and after the repair print their ports against the mean (FLW 756 and
-  766). Run again, they wrote the same layouts: ECO A ``lookup ports after the ECO against the
+- The ECO scripts keep their repair as it was: its reading lies on the safe side of the sign-off's,
+  and against the mean no port path of either ECO is negative. After the repair they print their
+  ports against the mean (FLW 756 and 766), which is the figure to judge: it is the lower one
+  wherever CRPR is large, as on ``lk_req_ready[1]``. Run again, they wrote the same layouts: ECO A ``lookup ports after the ECO against the
   mean clock arrival: setup 26.8 ps (SS), hold 30.2 ps (FF)``, ECO B ``channel after the ECO
   against the mean clock arrival: setup 23.2 ps (SS), hold 81.9 ps (FF)``.
 - On every traced path of the four revisions the ECO scripts' timer and the flat check read the
