@@ -36,6 +36,10 @@ Run
 Where the timers part
 =====================
 
+In every timer and reading the clock edges are the same (launch at 0 ps and capture at 889 ps for
+setup, both at 0 ps for hold), and so are the derates, 0.95 early and 1.05 late on cells and nets,
+as the constraints set them; ``runs/corr_01_paths.rst`` lists the edges with each path.
+
 ECO B, SS, ``dc_inv_addr[4]``, the sign-off's worst channel output (all figures in ps; the
 reference is the time after the clock edge from which the budget counts in that reading)::
 

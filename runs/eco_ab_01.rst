@@ -9,10 +9,11 @@ database and signs it off.
 Run
 ===
 
-- Commit: ee255d2 (``make eco-ab``, ``signoff/rpm_top_eco_ab.toml``), with the later commits of
-  this run changing only reports, traces, tests and documents; the layout was built on this
-  machine from an empty build folder, at 8 threads for the top's flow and scripts, as every top
-  layout of the project.
+- Commit: ee255d2 built the layout (``make eco-ab``) and holds ``signoff/rpm_top_eco_ab.toml``;
+  the whole sign-off run with ``--record`` ran on the files of commit 188d82b, whose commits since
+  ee255d2 change only reports, traces, checks and their tests, documents, a hand-off rule, one
+  view's first line and ``signoff/pending``. The layout was built on this machine from an empty
+  build folder, at 8 threads for the top's flow and scripts, as every top layout of the project.
 - Start database: ECO B's routed top (``results/.../eco_b/6_final.odb``, run eco-b-01's layout,
   whose DEF and netlist this build reproduced exactly).
 - Script: ``flow/rpm_top/eco_ab.tcl``, which runs ECO A's script (``flow/rpm_top/eco_a.tcl`` with

@@ -125,7 +125,7 @@ def main():
     args.path = [path.replace(":", " ", 1) for path in args.path]
     failed = False
     out = [".. list-table::", "   :header-rows: 1", "", "   * - Path", "     - Timer and reading",
-           "     - Reference (ps after the edge)", "     - CRPR", "     - External delay", "     - Data arrival",
+           "     - Edges (launch, capture)", "     - Reference (ps after the edge)", "     - CRPR", "     - External delay", "     - Data arrival",
            "     - Required", "     - Slack"]
     for title in args.path:
         for item in args.reports:
@@ -144,7 +144,8 @@ def main():
                 continue
             name = title if not title.split()[1].startswith("worst") else \
                 f"{title} ({path['start']} to {path['end']})"
-            out += [f"   * - {name}", f"     - {label}", f"     - {path['reference']:.1f}",
+            out += [f"   * - {name}", f"     - {label}",
+                    f"     - {path['launch_edge']:.1f}, {path['capture_edge']:.1f}", f"     - {path['reference']:.1f}",
                     f"     - {path['crpr']:.1f}", f"     - {path['external']:.1f}", f"     - {path['arrival']:.1f}",
                     f"     - {path['required']:.1f}", f"     - {path['slack']:.1f}"]
     for title in args.path:

@@ -290,5 +290,6 @@ corr-tables: $(foreach revision,base eco_a eco_b eco_ab,trace-table-$(revision))
 	  echo; echo "==============================="; echo "Traced port paths, side by side"; echo "==============================="; \
 	  echo; echo "Reference: the reference register's clock arrival, or the mean where the port delays were set against it."; \
 	  echo "External delay: as the session holds it (with the mean inside it for the readings against the mean)."; \
+	  echo "Derates: 0.95 early and 1.05 late on cells and nets in every timer and reading, as the constraints set them."; \
 	  $(foreach revision,base eco_a eco_b eco_ab,echo; echo "$(corr_title_$(revision))"; \
 	    echo "$(corr_title_$(revision))" | sed 's/./-/g'; echo; cat build/trace/$(revision)/table.rst;) } > $(CORR_TABLES)
