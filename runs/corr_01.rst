@@ -10,8 +10,9 @@ the correction.
 Run
 ===
 
-- Commit: a641aaf for the traces and ``runs/corr_01_paths.rst`` (2c4a7a2 for all but
-  ``lk_req_ready[1]``, whose rows a641aaf added; the other rows came out the same). The layouts are this machine's
+- Commit: a641aaf for the traces (2c4a7a2 for all but ``lk_req_ready[1]``, whose rows a641aaf
+  added; the other rows came out the same), and 638f7ea for ``runs/corr_01_paths.rst``, which added
+  the clock edges to the same traces. The layouts are this machine's
   build from an empty build folder: slice, base, ECO A and ECO B, whose DEFs and netlists equal
   those of release 1.0 (the hand-off views compared equal but for their first line), and ECO A on
   ECO B (run eco-ab-01).
