@@ -120,6 +120,11 @@ Run         Commit     Result                                                   
 release-1.0 aaac0d4    make release in a fresh clone: SIGNOFF PASS with the release  release 1.0
                        bars on the slice (30), the base (31), ECO A (32) and ECO B
                        (32); the project's checks and the view check passed; 4 h 11
+release-1.1 63b2b3f    make release in a fresh clone: SIGNOFF PASS with the release  release 1.1
+                       bars on the slice (30), the base (31), ECO A (32), ECO B
+                       (32) and ECO A on ECO B (32); 97 recorded figures equal to
+                       runs/signoff.csv; the project's checks and the view check
+                       passed; 2 h 33, at most 24.4 GB of 47 in use
 =========== ========== ============================================================ ======================
 
 Function checks
