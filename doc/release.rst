@@ -2,13 +2,19 @@
 Release notes
 =============
 
-Release 1.1 (in preparation)
-============================
+Release 1.1
+===========
 
-Release 1.1 adds one revision and one correction to release 1.0, which stays as it is: commit
-aaac0d4 still builds it (``make release`` in a clone of that commit), and its RTL, patches,
-scripts' repairs and layouts are unchanged. Release 1.1 has not been released: its release run
-(``make release`` in a fresh clone, five sign-offs with the release bars) has not been made.
+Release 1.1 of Vela-RPM is commit 63b2b3f. It adds one revision and one correction to release 1.0,
+which stays as it is: commit aaac0d4 still builds it (``make release`` in a clone of that commit),
+and its RTL, patches, scripts' repairs and layouts are unchanged. From a fresh clone of 63b2b3f with
+an empty build folder and the locked limits beside it, ``make release`` rebuilt the slice, the base
+top, ECO A, ECO B and ECO A on ECO B to GDS with their hand-off views, ran the sign-off command with
+its release bars on each, one after the other, and then the project's own checks on each top layout
+(run release-1.1, ``runs/release_1_1.rst``, 2 hours 33 minutes). Every configuration gave
+``SIGNOFF PASS``; the one row of ``signoff/pending`` (a 'tool:' row on the sign-off's output items,
+below) covers no failing item. The commits after 63b2b3f add the record, its table script and these
+notes, and change no built file.
 
 What changed
 ------------
@@ -39,23 +45,23 @@ What each revision is
    * - slice, base, ECO A, ECO B
      - as in release 1.0
      - as in release 1.0 (the same layouts: their DEFs and netlists rebuilt equal)
-     - the release 1.0 runs; not run again for release 1.1 yet
+     - ``SIGNOFF PASS`` with the release bars: slice 30, base 31, ECO A 32, ECO B 32 checks
+       passed (run release-1.1)
    * - ECO A on ECO B ``rpm_top_eco_ab``
      - ECO B's routed database; ``flow/rpm_top/eco_ab.tcl``, which runs ECO A's script
        (``eco_a.tcl`` with ``eco_paths.tcl``), with both constraints patches (``make eco-ab``)
      - ECO B's 616 changes and ECO A's 110 swaps: 726 changed instances (257 added, 238 removed,
        213 resized, 18 moved), of 1,473 allowed
-     - ``signoff/rpm_top_eco_ab.toml``: ``SIGNOFF PASS``, 31 checks passed (run eco-ab-01)
+     - ``signoff/rpm_top_eco_ab.toml``: ``SIGNOFF PASS`` with the release bars, 32 checks passed
+       (run release-1.1; 31 in the working run eco-ab-01, which wrote its record row with --record)
 
 What was not checked
 --------------------
 
-- The release run of 1.1 has not been made, so no 1.1 figure comes from a fresh clone yet.
 - Everything listed under release 1.0 below stands for every revision, except that ECO A and ECO B
   together are now built and signed off, and the flat check now judges port paths.
 - The sign-off's output figures are over their margin by the reference register's variation; the
   slice's own port budgets go through the same step, which was found by reasoning and not traced.
-- ECO A on ECO B was signed off in the working build, not in a fresh clone.
 
 Release 1.0
 ===========
