@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 5.0
+macro_mw.fakeram_256x64 = 3.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# The 1.2 GHz grade keeps the slice outline of the base (53% utilization at RTL freeze).
+[[goal]]
+figure = "die_area_um2"
+max = 23952
