@@ -1,5 +1,7 @@
 # CLOCK
-set period 889
+# The core period in ps: the base's 889, or a speed grade's own period, which its make targets and its sign-off
+# configuration pass as RPM_CLK_PERIOD_PS. Every port budget below is a share of it.
+set period [expr {[info exists ::env(RPM_CLK_PERIOD_PS)] ? $::env(RPM_CLK_PERIOD_PS) : 889}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -1,7 +1,9 @@
 # Constraints of the hand-off views' check (flow/rpm_top/view_check.tcl): the same in the session with the
 # full netlist and in the session with the top's Liberty view, so that any difference in a port's slack
 # comes from the view. Every port path is timed against its own clock, with no budget: a zero port delay.
-create_clock -name clk -period 889 [get_ports clk]
+# The core period as in the functional constraints: the base's 889 ps or the grade's RPM_CLK_PERIOD_PS.
+set period [expr {[info exists ::env(RPM_CLK_PERIOD_PS)] ? $::env(RPM_CLK_PERIOD_PS) : 889}]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -1,6 +1,6 @@
 --- a/constraints/rpm_top_func.sdc
 +++ b/constraints/rpm_top_func.sdc
-@@ -27,12 +27,13 @@
+@@ -33,12 +33,13 @@
  source /opt/signoff/sdc.tcl
  
  # Lookup ports
@@ -8,11 +8,11 @@
  set lookup_in [get_ports {lk_req_valid* lk_req_addr* lk_req_id*}]
  set lookup_out [get_ports {lk_req_ready* lk_rsp_valid* lk_rsp_id* lk_rsp_present*}]
  set core [at_mean_arrival clk]
--set_input_delay {*}$core -max 515.6 $lookup_in
-+set_input_delay {*}$core -max 577.9 $lookup_in
+-set_input_delay {*}$core -max [rpm_budget 0.58 $period] $lookup_in
++set_input_delay {*}$core -max [rpm_budget 0.65 $period] $lookup_in
  set_input_delay {*}$core -min 0 $lookup_in
--set_output_delay {*}$core -max 515.6 $lookup_out
-+set_output_delay {*}$core -max 577.9 $lookup_out
+-set_output_delay {*}$core -max [rpm_budget 0.58 $period] $lookup_out
++set_output_delay {*}$core -max [rpm_budget 0.65 $period] $lookup_out
  set_output_delay {*}$core -min 0 $lookup_out
  
  # DRAM-cache channel
