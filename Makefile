@@ -3,8 +3,21 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES := 6
 BUILD := build
 
+# SPEED GRADES
+# GRADE names a speed grade (1200 for the 1.2 GHz grade), empty for the base. A grade runs the base's rules
+# in folders of its own, with its period and threshold settings from flow/grade_GRADE.mk (grade.mk).
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+SYNTH_VTS := LVT RVT
+GRADE_SYNTH_ENV :=
+GRADE_FLOW_VARS :=
+GRADE_SLICE_FLOW_VARS :=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 # SLICE SOURCES
-SLICE := $(BUILD)/rpm_slice
+SLICE := $(BUILD)/rpm_slice$(GRADE_SUFFIX)
 SLICE_RTL = $(filter-out rtl/rpm_top.sv rtl/rpm_clock_mux.sv rtl/rpm_top_%.sv,$(wildcard rtl/*.sv))
 SLICE_FUNC_SDC := constraints/rpm_slice_func.sdc
 SLICE_SHIFT_SDC := constraints/rpm_slice_shift.sdc
@@ -13,7 +26,7 @@ SLICE_NETLIST := $(SLICE)/synth/rpm_slice.v
 # LIBRARIES
 # Synthesis maps to the slow corner in LVT and RVT. SLVT is left out, and so are the
 # flops without a scan twin and those with an asynchronous reset.
-SLOW_LIBS := $(foreach vt,LVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+SLOW_LIBS := $(foreach vt,$(SYNTH_VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -26,6 +39,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 all: slice-place
 
 include tools/tools.mk
+include grade.mk
 -include protocol/model.mk
 -include flow/rpm_top/rules.mk
 -include flow/rpm_top/eco.mk
@@ -47,7 +61,7 @@ endef
 # SYNTHESIS
 SLICE_SYNTH_ENV = SYNTH_TOP=rpm_slice SYNTH_OUT=$(SLICE)/synth SYNTH_THREADS=$(NUM_CORES) \
   SYNTH_EFFORT=medium SYNTH_SDC=$(SLICE_FUNC_SDC) SYNTH_SOURCES="$(SLICE_RTL)" \
-  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE)"
+  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE)"$(GRADE_SYNTH_ENV)
 
 $(SLICE)/stamps/synth: FORCE
 	$(call stamp,$@,$(SLICE_RTL) $(SLICE_FUNC_SDC) $(SYNTH_TCL),$(SYNTH_CMD) $(SLICE_SYNTH_ENV))
@@ -71,7 +85,7 @@ SLICE_PLACE_FILES := $(SLICE_CONFIG) flow/rpm_slice/dont_use.tcl
 FLOW_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) WORK_HOME=$(CURDIR)/$(SLICE) FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"$(GRADE_FLOW_VARS)$(GRADE_SLICE_FLOW_VARS)
 
 $(SLICE)/stamps/floorplan: $(SLICE_NETLIST) FORCE
 	$(call stamp,$@,$(SLICE_NETLIST) $(SLICE_FLOORPLAN_FILES),$(ORFS))

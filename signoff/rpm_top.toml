@@ -5,6 +5,7 @@ patience = 3
 # CI points this at views of the placed slice, since it does not route the slice.
 [vars]
 slice_views = "build/rpm_slice/views"
+slice_gds = "build/rpm_slice/final/rpm_slice.gds"
 
 [files]
 synth = "build/rpm_top/synth/rpm_top.v"

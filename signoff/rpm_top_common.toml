@@ -1,7 +1,7 @@
 [[macro]]
 name = "rpm_slice"
 lef = "$slice_views/rpm_slice.lef"
-gds = "build/rpm_slice/final/rpm_slice.gds"
+gds = "$slice_gds"
 lib = { slow = "$slice_views/rpm_slice_slow.lib", typical = "$slice_views/rpm_slice_typical.lib", fast = "$slice_views/rpm_slice_fast.lib" }
 
 [[macro]]

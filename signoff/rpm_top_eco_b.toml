@@ -5,6 +5,7 @@ patience = 3
 
 [vars]
 slice_views = "build/rpm_slice/views"
+slice_gds = "build/rpm_slice/final/rpm_slice.gds"
 
 [files]
 synth = "build/rpm_top/synth/rpm_top.v"

@@ -1,4 +1,4 @@
-TOP_BUILD = build/rpm_top
+TOP_BUILD = build/rpm_top$(GRADE_SUFFIX)
 TOP_THREADS ?= 8
 TOP_NETLIST ?= $(TOP_BUILD)/synth/rpm_top.v
 TOP_RTL = rtl/rpm_sync.sv rtl/rpm_clock_gate.sv rtl/rpm_clock_mux.sv $(wildcard rtl/rpm_top_*.sv) rtl/rpm_top.sv
@@ -13,19 +13,23 @@ TOP_FLOW_DONT_USE = $(filter-out SDF*,$(TOP_DONT_USE))
 # database, as sign-off does. Before the slice is routed, top-slice-views writes them from its placed
 # database instead (TOP_SLICE_LEF and TOP_SLICE_LIB then name those), each corner in a session of its own.
 # The slice SDC is read without set_driving_cell, which would count the port driver into every arc.
-TOP_SLICE_LEF ?= build/rpm_slice/views/rpm_slice.lef
-TOP_SLICE_LIB ?= build/rpm_slice/views/rpm_slice_slow.lib
-TOP_SLICE_DB ?= build/rpm_slice/results/asap7/rpm_slice/base/3_6_place_repair_timing.odb
+TOP_SLICE_LEF ?= build/rpm_slice$(GRADE_SUFFIX)/views/rpm_slice.lef
+TOP_SLICE_LIB ?= build/rpm_slice$(GRADE_SUFFIX)/views/rpm_slice_slow.lib
+TOP_SLICE_DB ?= build/rpm_slice$(GRADE_SUFFIX)/results/asap7/rpm_slice/base/3_6_place_repair_timing.odb
 TOP_SLICE_SDC ?= constraints/rpm_slice_func.sdc
 TOP_SLICE_VIEWS = $(TOP_BUILD)/slice
 TOP_ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-TOP_VT = L R
+# Synthesis maps to LVT and RVT; layout may add a grade's further flavours (TOP_GRADE_VT), which every timing
+# session after it reads.
+TOP_SYNTH_VT = L R
+TOP_VT = $(TOP_SYNTH_VT) $(TOP_GRADE_VT)
 TOP_SRAM_LIBS = $(TOP_ASAP7_LIB)/fakeram_256x64.lib $(TOP_ASAP7_LIB)/fakeram_256x128.lib
 top_corner_slow = SS
 top_corner_typical = TT
 top_corner_fast = FF
 
-top_cells_at = $(foreach vt,$(TOP_VT),$(TOP_ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+top_cells_at = $(call top_cells_vt_at,$(1),$(TOP_VT))
+top_cells_vt_at = $(foreach vt,$(2),$(TOP_ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
     $(TOP_ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
     $(TOP_ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
     $(TOP_ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -53,7 +57,7 @@ top-slice-views: $(TOP_SLICE_VIEWS)/rpm_slice.lef $(foreach corner,slow typical 
 # The slice is a black box, timed by its slow view and placed by its abstract. Every cell keeps its unit's
 # path in the flat netlist, since the floorplan fences the units by name.
 TOP_SYNTH_ENV = SYNTH_TOP=rpm_top SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) SYNTH_EFFORT=medium \
-    SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_LIBS="$(call top_cells_at,SS) $(TOP_SLICE_LIB)" \
+    SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_SOURCES="$(TOP_RTL)" SYNTH_LIBS="$(call top_cells_vt_at,SS,$(TOP_SYNTH_VT)) $(TOP_SLICE_LIB)" \
     SYNTH_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_SLICE_LEF)" \
     SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_BLACKBOXES=rpm_slice SYNTH_KEEP_PATHS=1
 
@@ -69,7 +73,8 @@ top-synth: $(TOP_NETLIST)
 # it would run its synthesis again.
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rpm_top/config.mk WORK_HOME=$(TOP_BUILD) \
     NUM_CORES=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
-    DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+    DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)"$(GRADE_FLOW_VARS)$(GRADE_TOP_FLOW_VARS) -o $(TOP_RESULTS)/1_2_yosys.v \
+    -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(@D)
@@ -80,7 +85,8 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_FUNC_SDC)
 	cp $< $@
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
-    flow/rpm_top/config.mk flow/rpm_top/floorplan.tcl flow/rpm_top/pdn.tcl flow/rpm_slice/scan_swap.tcl
+    flow/rpm_top/config.mk flow/rpm_top/floorplan.tcl flow/rpm_top/pdn.tcl flow/rpm_slice/scan_swap.tcl \
+    $(GRADE_TOP_FLOORPLAN_FILES)
 	$(TOP_FLOW) clean_floorplan
 	$(TOP_FLOW) floorplan
 
@@ -131,17 +137,17 @@ top-congestion: $(TOP_BUILD)/reports/placed_congestion.txt
 # hooks, so a change there restarts the tree and not the placement. The slice's fast view and GDS are
 # order-only prerequisites: made when missing (in a fresh clone), and never a reason to run a stage again.
 TOP_SLICE_FAST_LIB ?= $(dir $(TOP_SLICE_LIB))rpm_slice_fast.lib
-TOP_SLICE_GDS ?= build/rpm_slice/final/rpm_slice.gds
+TOP_SLICE_GDS ?= build/rpm_slice$(GRADE_SUFFIX)/final/rpm_slice.gds
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/rpm_top/base
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_BACKEND = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rpm_top/backend.mk WORK_HOME=$(TOP_BUILD) \
     NUM_CORES=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
-    TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) TOP_SLICE_GDS=$(TOP_SLICE_GDS) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
+    TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) TOP_SLICE_GDS=$(TOP_SLICE_GDS) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)"$(GRADE_FLOW_VARS)$(GRADE_TOP_FLOW_VARS) \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FUNC_SDC) constraints/rpm_top_shift.sdc \
     flow/rpm_top/backend.mk flow/rpm_top/ports.tcl flow/rpm_top/cts_post.tcl flow/rpm_top/clock_figures.tcl \
-    flow/rpm_top/modes.tcl | $(TOP_SLICE_FAST_LIB)
+    flow/rpm_top/modes.tcl $(GRADE_TOP_CTS_FILES) | $(TOP_SLICE_FAST_LIB)
 	$(TOP_BACKEND) do-4_1_cts do-4_cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/rpm_top/grt_post.tcl
@@ -211,3 +217,10 @@ top-final: $(TOP_FINAL_FILES) $(TOP_REPORTS)/6_final_stage.rpt $(TOP_ECO_REPORTS
 .PHONY: top-power-sources
 top-power-sources: $(TOP_FINAL)/rpm_top.def
 	python3 flow/rpm_top/power_sources.py $< --pitch 50 --pad 16
+
+# CLOCK PATHS
+# The cells from the clk pin to each slice clock pin, with places, wires and arrivals, after a stage.
+$(TOP_REPORTS)/%_clock_paths.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/clock_path.tcl flow/rpm_top/clock_figures.tcl
+	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/clock_path.tcl RUN_LOG_NAME_STEM=clock_paths_$* REPORT_STAGE=$* \
+	    > /dev/null
+	cp $(TOP_BUILD)/logs/asap7/rpm_top/base/clock_paths_$*.log $@

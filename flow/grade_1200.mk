@@ -1,0 +1,33 @@
+# 1.2 GHZ SPEED GRADE
+# The base's design, RTL and pins at 833 ps (the grade's limits), closed again by implementation alone: the
+# period reaches every session of synthesis, layout and timing as RPM_CLK_PERIOD_PS, which the functional
+# constraints read, and layout may take SLVT cells beside LVT and RVT (at most 32% of each level's cells,
+# by the threshold check).
+GRADE_PERIOD_PS := 833
+export RPM_CLK_PERIOD_PS := $(GRADE_PERIOD_PS)
+GRADE_SYNTH_ENV = $(space)RPM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS)
+GRADE_FLOW_VARS = $(space)RPM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) ASAP7_USE_VT="LVT RVT SLVT" \
+    FILL_CELLS="$(GRADE_FILL_CELLS)"
+# Fill and decap cells stay the base's LVT and RVT ones.
+GRADE_FILL_CELLS = $(foreach vt,L R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+    DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+# SLICE
+# The slice's repairs keep 20% in hand on slew: the first grade slice left 18 scan-enable pins at 0.345 ns
+# on extracted wires, over the 0.32 ns of the slow library. Its tree is built of SLVT buffers, which cut the
+# slice's insertion delay, and with it the top's.
+GRADE_SLICE_FLOW_VARS = $(space)SLEW_MARGIN=20 \
+    CTS_BUF_LIST="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
+
+# TOP
+# The grade's top keeps the base's pins: each is placed from the base's committed pin order and abstract, and
+# the flow's pin placer stays out. Its clock runs from the clock mux beside the clk pin through a repeated
+# trunk to the centre of the array, where the tree builder starts the split (flow/rpm_top/trunk.tcl; the
+# derivation is in the specification's section on the grade). Clock wires go on M5 and above.
+TOP_GRADE_VT := SL
+GRADE_TOP_FLOW_VARS = $(space)FOOTPRINT_TCL=flow/rpm_top/base_pins.tcl TOP_BASE_PIN_ORDER=handoff/base/pin_order.txt \
+    TOP_BASE_LEF=handoff/base/rpm_top.lef MIN_CLK_ROUTING_LAYER=M5 PRE_CTS_TCL=flow/rpm_top/trunk.tcl \
+    TOP_TRUNK_CELL=BUFx12f_ASAP7_75t_SL TOP_TRUNK_STEP_UM=175 \
+    CTS_BUF_LIST="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
+GRADE_TOP_FLOORPLAN_FILES = flow/rpm_top/base_pins.tcl handoff/base/pin_order.txt handoff/base/rpm_top.lef
+GRADE_TOP_CTS_FILES = flow/grade_1200.mk flow/rpm_top/trunk.tcl
