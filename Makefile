@@ -12,6 +12,7 @@ SYNTH_VTS := LVT RVT
 GRADE_SYNTH_ENV :=
 GRADE_FLOW_VARS :=
 GRADE_SLICE_FLOW_VARS :=
+GRADE_SLICE_GRT_FILES :=
 ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
@@ -147,7 +148,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE)/stamps/cts
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(SLICE)/stamps/grt: $(SLICE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$<,$(ORFS))
+	$(call stamp,$@,$<$(GRADE_SLICE_GRT_FILES),$(ORFS))
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE)/stamps/grt
 	$(ORFS) do-5_1_grt
@@ -263,18 +264,19 @@ ci-slice-function:
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_slice
 
 # SIGN-OFF
-# Rebuilds the slice, the base top and the three ECO revisions (ECO A, ECO B, ECO A on ECO B) to GDS with
-# their hand-off views, runs the sign-off command on each and then the project's own checks. It runs
-# outside CI, and every step runs even after an earlier one fails. Steps joined by + run side by side: the
-# slice's sign-off beside the top's flow, the ECOs and the hand-off views, and at the end the project's
-# checks on each top layout and the check of the top's Liberty views against the routed netlists. The four
-# sign-offs of the top run one at a time, each with SIGNOFF_TOP_CORES threads: three side by side ran out
+# Rebuilds the slice, the base top and the three ECO revisions (ECO A, ECO B, ECO A on ECO B), and the 1.2 GHz
+# grade's slice and top, to GDS with their hand-off views, runs the sign-off command on each of the seven and
+# then the project's own checks. It runs outside CI, and every step runs even after an earlier one fails.
+# Steps joined by + run side by side: the slice's sign-off beside the tops' flows, the ECOs and the hand-off
+# views, and at the end the project's checks on each top layout and the check of the top's Liberty views
+# against the routed netlists. The five sign-offs of a top run one at a time, each with SIGNOFF_TOP_CORES threads: three side by side ran out
 # of the machine's 47 GB, and one alone took up to 21.8 GB (of 47) at 11 threads. RELEASE=1 (make release)
 # gives each run the release bars.
 SIGNOFF_TOP_CORES := 13
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
-SIGNOFF_STEPS := slice-final slice-views handoff-slice signoff-slice+build-tops signoff-top signoff-eco-a \
-    signoff-eco-b signoff-eco-ab signoff-checks+check-eco-a+check-eco-b+check-eco-ab+check-handoff-views
+SIGNOFF_STEPS := slice-final slice-views handoff-slice slice-1200-final slice-1200-views handoff-slice-1200 \
+    signoff-slice+build-tops signoff-slice-1200 signoff-top signoff-eco-a signoff-eco-b signoff-eco-ab signoff-top-1200 \
+    signoff-checks+check-eco-a+check-eco-b+check-eco-ab+check-1200+check-handoff-views
 
 .PHONY: build-tops
 build-tops:

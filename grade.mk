@@ -9,3 +9,57 @@ slice-1200-%:
 
 top-1200-%:
 	$(MAKE) --no-print-directory GRADE=1200 top-$*
+
+# CHECKS OF THE GRADE
+# The project's checks on the grade's layouts, as on the base's: threshold mix of each level, the top's
+# floorplan and channels, flat timing across the hierarchy with the ports judged (at the grade's period),
+# the four-state reset run, scan shift through every chain of the slice and of the top; and the top's pins
+# against the base's committed pin order, which the grade must keep.
+GRADE_CHECK_VARS_1200 = CHECKS=$(BUILD)/checks/grade_1200 \
+    CHECK_SLICE_DEF=$(BUILD)/rpm_slice_1200/final/rpm_slice.def \
+    CHECK_SLICE_NETLIST=$(BUILD)/rpm_slice_1200/final/rpm_slice.v \
+    CHECK_SLICE_LEF=$(BUILD)/rpm_slice_1200/views/rpm_slice.lef \
+    CHECK_TOP_DEF=$(BUILD)/rpm_top_1200/final/rpm_top.def CHECK_TOP_NETLIST=$(BUILD)/rpm_top_1200/final/rpm_top.v \
+    FLAT_SLICE_RUN=$(BUILD)/signoff/rpm_slice_1200 FLAT_TOP_SPEF_SS=$(BUILD)/rpm_top_1200/final/rpm_top.spef
+
+.PHONY: check-1200 check-1200-pin-order test-check-1200-pin-order
+check-1200: check-1200-pin-order
+	$(MAKE) --no-print-directory -k GRADE=1200 checks $(GRADE_CHECK_VARS_1200)
+
+# The pin order of a layout against the base's, header lines aside. $(1) DEF, $(2) work folder
+define grade_pin_order
+	@mkdir -p $(2)
+	python3 scripts/pin_order.py $(1) '*' --output $(2)/pin_order.txt
+	grep -v '^# generated' $(2)/pin_order.txt > $(2)/pin_order.body
+	grep -v '^# generated' handoff/base/pin_order.txt > $(2)/base_pin_order.body
+	diff $(2)/base_pin_order.body $(2)/pin_order.body
+endef
+
+check-1200-pin-order:
+	$(call grade_pin_order,$(BUILD)/rpm_top_1200/final/rpm_top.def,$(BUILD)/checks/grade_1200)
+	@echo "check-1200-pin-order: PASS (every pin as in handoff/base/pin_order.txt)"
+
+# The bad input is a test layout whose channel pins stand elsewhere on the south edge.
+test-check-1200-pin-order:
+	$(call grade_pin_order,tests/cases/wide_channel.def,$(BUILD)/checks/grade_1200_bad) > /dev/null; test $$? -eq 1
+	@echo "wide_channel: its pins differ from the base's, caught by the grade's pin order check"
+
+# HAND-OFF OF THE GRADE
+# The grade's views in build/handoff/grade_1200 and its slice's in build/handoff/rpm_slice_1200, made in the
+# grade's own make; the base's make handoff, handoff-commit and check-handoff-views run these too.
+.PHONY: handoff-1200 handoff-slice-1200 handoff-commit-1200 check-handoff-views-1200
+handoff-1200 handoff-slice-1200 handoff-commit-1200 check-handoff-views-1200:
+	$(MAKE) --no-print-directory GRADE=1200 $(subst -1200,,$@)
+
+# SIGN-OFF OF THE GRADE
+# The grade's slice and top, one whole sign-off at a time; make signoff and make release run these with the
+# base's five configurations.
+.PHONY: signoff-1200 signoff-slice-1200 signoff-top-1200
+signoff-1200:
+	python3 scripts/run_steps.py signoff-slice-1200 signoff-top-1200
+
+signoff-slice-1200:
+	signoff run signoff/rpm_slice_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rpm_slice_1200
+
+signoff-top-1200:
+	signoff run signoff/rpm_top_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/rpm_top_1200

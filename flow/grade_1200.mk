@@ -6,18 +6,19 @@
 GRADE_PERIOD_PS := 833
 export RPM_CLK_PERIOD_PS := $(GRADE_PERIOD_PS)
 GRADE_SYNTH_ENV = $(space)RPM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS)
-GRADE_FLOW_VARS = $(space)RPM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) ASAP7_USE_VT="LVT RVT SLVT" \
-    FILL_CELLS="$(GRADE_FILL_CELLS)"
-# Fill and decap cells stay the base's LVT and RVT ones.
-GRADE_FILL_CELLS = $(foreach vt,L R,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
-    DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+# Fill and decap cells come in each flavour used, since the filler must match the implant of the cells
+# beside each gap (an LVT and RVT list left the gaps beside SLVT cells unfilled, DPL-0050).
+GRADE_FLOW_VARS = $(space)RPM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) ASAP7_USE_VT="LVT RVT SLVT"
 
 # SLICE
-# The slice's repairs keep 20% in hand on slew: the first grade slice left 18 scan-enable pins at 0.345 ns
-# on extracted wires, over the 0.32 ns of the slow library. Its tree is built of SLVT buffers, which cut the
-# slice's insertion delay, and with it the top's.
+# The slice's repairs keep 20% in hand on slew, and the scan-enable nets, which the functional constraints
+# leave untimed, are repaired for slew on the global routes (flow/rpm_slice/scan_enable_slew.tcl): the first
+# grade slice left 18 scan-enable pins at 0.345 ns on extracted wires, over the 0.32 ns of the slow library.
+# Its tree is built of SLVT buffers, which cut the slice's insertion delay, and with it the top's.
 GRADE_SLICE_FLOW_VARS = $(space)SLEW_MARGIN=20 \
-    CTS_BUF_LIST="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
+    CTS_BUF_LIST="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
+    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rpm_slice/scan_enable_slew.tcl
+GRADE_SLICE_GRT_FILES = $(space)flow/rpm_slice/scan_enable_slew.tcl
 
 # TOP
 # The grade's top keeps the base's pins: each is placed from the base's committed pin order and abstract, and

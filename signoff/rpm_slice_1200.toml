@@ -19,3 +19,14 @@ sdc = ["constraints/rpm_slice_shift.sdc"]
 
 [power]
 workload = "+test=workload +period_ns=0.833"
+
+# HAND-OFF VIEWS
+# The committed views of the grade's slice equal those that make handoff-slice-1200 builds from its routed
+# database.
+[[rebuilt]]
+committed = "handoff/rpm_slice_1200/rpm_slice_*.lib"
+built = "build/handoff/rpm_slice_1200/rpm_slice_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rpm_slice_1200/rpm_slice.lef"
+built = "build/handoff/rpm_slice_1200/rpm_slice.lef"

@@ -24,3 +24,17 @@ sdc = ["constraints/rpm_top_shift.sdc"]
 
 [power]
 workload = "+test=workload +period_ns=0.833"
+
+# HAND-OFF VIEWS
+# The committed views of the grade equal those that make handoff builds from its routed database.
+[[rebuilt]]
+committed = "handoff/grade_1200/rpm_top_*.lib"
+built = "build/handoff/grade_1200/rpm_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/grade_1200/rpm_top.lef"
+built = "build/handoff/grade_1200/rpm_top.lef"
+
+[[rebuilt]]
+committed = "handoff/grade_1200/pin_order.txt"
+built = "build/handoff/grade_1200/pin_order.txt"

@@ -224,3 +224,20 @@ $(TOP_REPORTS)/%_clock_paths.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/clock_path.t
 	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/clock_path.tcl RUN_LOG_NAME_STEM=clock_paths_$* REPORT_STAGE=$* \
 	    > /dev/null
 	cp $(TOP_BUILD)/logs/asap7/rpm_top/base/clock_paths_$*.log $@
+
+# PATHS BETWEEN THE TOP AND THE SLICES
+# The worst paths each way with their CRPR and clock arrivals, after a stage.
+CRPR_PATHS := 10
+$(TOP_REPORTS)/%_crpr_paths.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/crpr_path.tcl
+	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/crpr_path.tcl RUN_LOG_NAME_STEM=crpr_paths_$* REPORT_STAGE=$* \
+	    CRPR_PATHS=$(CRPR_PATHS) > /dev/null
+	cp $(TOP_BUILD)/logs/asap7/rpm_top/base/crpr_paths_$*.log $@
+
+# The same two reports on the routed top after its ECO.
+$(TOP_ECO_REPORTS)/6_final_%_paths.rpt: $(TOP_ECO_RESULTS)/6_final.odb flow/rpm_top/%_path.tcl
+	$(TOP_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/rpm_top/$*_path.tcl RUN_LOG_NAME_STEM=$*_paths_6_final \
+	    REPORT_STAGE=6_final CRPR_PATHS=$(CRPR_PATHS) > /dev/null
+	cp $(TOP_BUILD)/logs/asap7/rpm_top/eco/$*_paths_6_final.log $@
+
+.PHONY: top-clock-paths
+top-clock-paths: $(TOP_ECO_REPORTS)/6_final_clock_paths.rpt $(TOP_ECO_REPORTS)/6_final_crpr_paths.rpt

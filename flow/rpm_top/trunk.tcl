@@ -78,7 +78,7 @@ set split [list [split_buffer [lmap pin $slice_pins { lindex $pin 0 }] $centre_x
 foreach half {0 1} {
   set pins [lrange $slice_pins [expr { $half * 4 }] [expr { $half * 4 + 3 }]]
   set xs [lmap pin $pins { lindex $pin 1 }]
-  lappend split [split_buffer [lmap pin $pins { lindex $pin 0 }] [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }] $split_y
+  lappend split [split_buffer [lmap pin $pins { lindex $pin 0 }] [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }] $split_y]
   foreach column {0 1} {
     set pair [lrange $pins [expr { $column * 2 }] [expr { $column * 2 + 1 }]]
     set x [expr { ([lindex $pair 0 1] + [lindex $pair 1 1]) / 2.0 }]
