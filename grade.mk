@@ -22,8 +22,8 @@ GRADE_CHECK_VARS_1200 = CHECKS=$(BUILD)/checks/grade_1200 \
     CHECK_TOP_DEF=$(BUILD)/rpm_top_1200/final/rpm_top.def CHECK_TOP_NETLIST=$(BUILD)/rpm_top_1200/final/rpm_top.v \
     FLAT_SLICE_RUN=$(BUILD)/signoff/rpm_slice_1200 FLAT_TOP_SPEF_SS=$(BUILD)/rpm_top_1200/final/rpm_top.spef
 
-.PHONY: check-1200 check-1200-pin-order test-check-1200-pin-order
-check-1200: check-1200-pin-order
+.PHONY: check-1200 check-1200-pin-order test-check-1200-pin-order check-1200-outline test-check-1200-outline
+check-1200: check-1200-pin-order check-1200-outline
 	$(MAKE) --no-print-directory -k GRADE=1200 checks $(GRADE_CHECK_VARS_1200)
 
 # The pin order of a layout against the base's, header lines aside. $(1) DEF, $(2) work folder
@@ -63,3 +63,26 @@ signoff-slice-1200:
 
 signoff-top-1200:
 	signoff run signoff/rpm_top_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(BUILD)/signoff/rpm_top_1200
+
+# The slice's and the top's outlines against the base's committed abstracts. $(1) built LEF, $(2) base LEF
+define grade_outline
+	@( built=`grep -m1 '^ *SIZE ' $(1)`; base=`grep -m1 '^ *SIZE ' $(2)`; \
+	  if [ -n "$$base" ] && [ "$$built" = "$$base" ]; then echo "PASS outline of $(1):$$built"; \
+	  else echo "FAIL outline of $(1):$${built:- no SIZE}, the base's$${base:- no SIZE}"; exit 1; fi )
+endef
+
+check-1200-outline:
+	$(call grade_outline,$(BUILD)/rpm_slice_1200/views/rpm_slice.lef,handoff/rpm_slice/rpm_slice.lef)
+	$(call grade_outline,$(BUILD)/handoff/grade_1200/rpm_top.lef,handoff/base/rpm_top.lef)
+
+# The bad input is a slice abstract one site narrower than the base's.
+test-check-1200-outline:
+	$(call grade_outline,tests/cases/narrow_slice.lef,handoff/rpm_slice/rpm_slice.lef); test $$? -eq 1
+	@echo "narrow_slice: caught by the grade's outline check"
+
+# CI
+# CI builds no grade layout: it reads both grade configurations and runs the grade checks' bad inputs.
+.PHONY: ci-grade
+ci-grade: test-check-1200-pin-order test-check-1200-outline
+	signoff validate signoff/rpm_slice_1200.toml
+	signoff validate signoff/rpm_top_1200.toml

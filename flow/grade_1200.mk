@@ -14,21 +14,29 @@ GRADE_FLOW_VARS = $(space)RPM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) ASAP7_USE_VT="LVT
 # The slice's repairs keep 20% in hand on slew, and the scan-enable nets, which the functional constraints
 # leave untimed, are repaired for slew on the global routes (flow/rpm_slice/scan_enable_slew.tcl): the first
 # grade slice left 18 scan-enable pins at 0.345 ns on extracted wires, over the 0.32 ns of the slow library.
-# Its tree is built of SLVT buffers, which cut the slice's insertion delay, and with it the top's.
+# Its tree is built of SLVT buffers, which cut the slice's insertion delay, and with it the top's. Its
+# outline is the base's, from the base's committed abstract: taken from the grade's own synthesized area it
+# came out one site narrower (154.494 um against 154.548 um), and the top's die with it.
 GRADE_SLICE_FLOW_VARS = $(space)SLEW_MARGIN=20 \
     CTS_BUF_LIST="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
-    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rpm_slice/scan_enable_slew.tcl
+    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rpm_slice/scan_enable_slew.tcl \
+    SLICE_OUTLINE_LEF=$(CURDIR)/handoff/rpm_slice/rpm_slice.lef
 GRADE_SLICE_GRT_FILES = $(space)flow/rpm_slice/scan_enable_slew.tcl
 
 # TOP
 # The grade's top keeps the base's pins: each is placed from the base's committed pin order and abstract, and
 # the flow's pin placer stays out. Its clock runs from the clock mux beside the clk pin through a repeated
 # trunk to the centre of the array, where the tree builder starts the split (flow/rpm_top/trunk.tcl; the
-# derivation is in the specification's section on the grade). Clock wires go on M5 and above.
+# derivation is in the specification's section on the grade). Clock wires go on M5 and above. The tree
+# builder takes SLVT buffers and gives every level of the tree but the nets at the registers a rule of
+# wider wires (-apply_ndr full), which it also takes unasked where blocks with their own insertion delay
+# cover over a quarter of the core, as the slices do: runs g1200-top-04 and g1200-top-05 gave the same
+# layout without and with it.
 TOP_GRADE_VT := SL
 GRADE_TOP_FLOW_VARS = $(space)FOOTPRINT_TCL=flow/rpm_top/base_pins.tcl TOP_BASE_PIN_ORDER=handoff/base/pin_order.txt \
     TOP_BASE_LEF=handoff/base/rpm_top.lef MIN_CLK_ROUTING_LAYER=M5 PRE_CTS_TCL=flow/rpm_top/trunk.tcl \
     TOP_TRUNK_CELL=BUFx12f_ASAP7_75t_SL TOP_TRUNK_STEP_UM=175 \
-    CTS_BUF_LIST="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL"
+    CTS_ARGS="-sink_clustering_enable -repair_clock_nets -apply_ndr full \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}"
 GRADE_TOP_FLOORPLAN_FILES = flow/rpm_top/base_pins.tcl handoff/base/pin_order.txt handoff/base/rpm_top.lef
 GRADE_TOP_CTS_FILES = flow/grade_1200.mk flow/rpm_top/trunk.tcl

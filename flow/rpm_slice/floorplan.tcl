@@ -49,6 +49,19 @@ set height [expr {max(sqrt($core_area), $column_height + 10.0)}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 
+# A speed grade keeps the base's outline, so that it drops into the same chip floorplan: SLICE_OUTLINE_LEF
+# names the base's committed abstract, whose SIZE gives the die, and the core keeps the margin inside it.
+if {[info exists ::env(SLICE_OUTLINE_LEF)]} {
+  set stream [open $::env(SLICE_OUTLINE_LEF)]
+  set found [regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} [read $stream] -> lef_width lef_height]
+  close $stream
+  if {!$found} {
+    error "floorplan: no SIZE in $::env(SLICE_OUTLINE_LEF)"
+  }
+  set width [expr {round(($lef_width - 2 * $margin) / $site_width) * $site_width}]
+  set height [expr {round(($lef_height - 2 * $margin) / $row_height) * $row_height}]
+}
+
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $width}]
