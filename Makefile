@@ -7,6 +7,7 @@ BUILD := build
 # GRADE names a speed grade (1200 for the 1.2 GHz grade), empty for the base. A grade runs the base's rules
 # in folders of its own, with its period and threshold settings from flow/grade_GRADE.mk (grade.mk).
 GRADE ?=
+GRADES := 1200
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 SYNTH_VTS := LVT RVT
 GRADE_SYNTH_ENV :=
@@ -40,11 +41,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 all: slice-place
 
 include tools/tools.mk
-include grade.mk
 -include protocol/model.mk
 -include flow/rpm_top/rules.mk
 -include flow/rpm_top/eco.mk
 include handoff.mk
+include grade.mk
 
 .PHONY: FORCE
 FORCE:

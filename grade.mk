@@ -1,8 +1,6 @@
 # SPEED GRADE TARGETS
 # Each target NAME-1200-STEP runs the base's NAME-STEP for the 1.2 GHz grade (GRADE=1200), in the grade's
 # own build folders: slice-1200-final, slice-1200-views, top-1200-final and so on.
-GRADES := 1200
-
 .PHONY: $(foreach grade,$(GRADES),slice-$(grade)-% top-$(grade)-%)
 slice-1200-%:
 	$(MAKE) --no-print-directory GRADE=1200 slice-$*
@@ -22,8 +20,9 @@ GRADE_CHECK_VARS_1200 = CHECKS=$(BUILD)/checks/grade_1200 \
     CHECK_TOP_DEF=$(BUILD)/rpm_top_1200/final/rpm_top.def CHECK_TOP_NETLIST=$(BUILD)/rpm_top_1200/final/rpm_top.v \
     FLAT_SLICE_RUN=$(BUILD)/signoff/rpm_slice_1200 FLAT_TOP_SPEF_SS=$(BUILD)/rpm_top_1200/final/rpm_top.spef
 
-.PHONY: check-1200 check-1200-pin-order test-check-1200-pin-order check-1200-outline test-check-1200-outline
-check-1200: check-1200-pin-order check-1200-outline
+.PHONY: check-1200 check-1200-pin-order test-check-1200-pin-order check-1200-outline test-check-1200-outline \
+    check-1200-ir test-check-1200-ir
+check-1200: check-1200-pin-order check-1200-outline check-1200-ir
 	$(MAKE) --no-print-directory -k GRADE=1200 checks $(GRADE_CHECK_VARS_1200)
 
 # The pin order of a layout against the base's, header lines aside. $(1) DEF, $(2) work folder
@@ -83,6 +82,25 @@ test-check-1200-outline:
 # CI
 # CI builds no grade layout: it reads both grade configurations and runs the grade checks' bad inputs.
 .PHONY: ci-grade
-ci-grade: test-check-1200-pin-order test-check-1200-outline
+ci-grade: test-check-1200-pin-order test-check-1200-outline test-check-1200-ir
 	signoff validate signoff/rpm_slice_1200.toml
 	signoff validate signoff/rpm_top_1200.toml
+
+# IR drop of the two levels on each rail, from their last sign-off runs, within the 3% that they share.
+check-1200-ir:
+	python3 scripts/ir_levels.py $(BUILD)/signoff/rpm_slice_1200/report.json $(BUILD)/signoff/rpm_top_1200/report.json
+
+# The bad input: a slice and a top each near its own share, whose VSS drops add to 3.09%.
+test-check-1200-ir:
+	python3 scripts/ir_levels.py tests/cases/ir_slice_high.json tests/cases/ir_top_high.json; test $$? -eq 1
+	@echo "ir_high: caught by ir_levels"
+
+# PORT PATH TRACES OF THE GRADE
+# The worst lookup input's setup path at SS and the worst input hold path at FF, as the ECO scripts time
+# them, in build/trace/grade_1200 (flow/rpm_top/port_trace.tcl).
+ifneq ($(GRADE),)
+$(eval $(call port_trace,grade_$(GRADE),eco,constraints/rpm_top_func.sdc,worst-lookup-input $(TRACE_PORTS),worst-input))
+endif
+.PHONY: trace-ports-1200
+trace-ports-1200:
+	$(MAKE) --no-print-directory GRADE=1200 trace-ports-grade_1200

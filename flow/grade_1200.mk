@@ -38,5 +38,8 @@ GRADE_TOP_FLOW_VARS = $(space)FOOTPRINT_TCL=flow/rpm_top/base_pins.tcl TOP_BASE_
     TOP_TRUNK_CELL=BUFx12f_ASAP7_75t_SL TOP_TRUNK_STEP_UM=175 \
     CTS_ARGS="-sink_clustering_enable -repair_clock_nets -apply_ndr full \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}"
+# The ECO on the routed top gives a buffer again to each port that the repairs left without one.
+GRADE_TOP_FLOW_VARS += ECO_PORT_BUFFERS=flow/rpm_top/port_buffers.tcl
 GRADE_TOP_FLOORPLAN_FILES = flow/rpm_top/base_pins.tcl handoff/base/pin_order.txt handoff/base/rpm_top.lef
 GRADE_TOP_CTS_FILES = flow/grade_1200.mk flow/rpm_top/trunk.tcl
+GRADE_TOP_ECO_FILES = flow/rpm_top/port_buffers.tcl

@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
+# PORT BUFFERS
+# A configuration may give ports that the repairs left without a buffer one again (ECO_PORT_BUFFERS names
+# the script); the base sets none.
+if { [info exists ::env(ECO_PORT_BUFFERS)] } {
+  source $::env(ECO_PORT_BUFFERS)
+}
+
 # ENDPOINTS
 # Hold endpoints under the margin in either mode, at either corner.
 set margin $::env(ECO_HOLD_MARGIN)

@@ -169,7 +169,8 @@ TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/rpm_top/eco
 TOP_ECO = ECO_RESULTS=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=5 ECO_HOLD_LIMIT=100 \
     ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_ROUNDS=4 ECO_SLEW_MARGIN=10
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/rpm_top/eco_route.tcl flow/rpm_top/modes.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/rpm_top/eco_route.tcl flow/rpm_top/modes.tcl \
+    $(GRADE_TOP_ECO_FILES)
 	mkdir -p $(@D)
 	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
