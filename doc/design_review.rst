@@ -7,7 +7,8 @@ Concrete cases were worked through it, and only faults shown with a failing case
 A second review of the plan added five more cases (R2-1 to R2-5). Each fault below held for the
 plan, and the specification was changed as shown. R3-1 was found in a review of the RTL after the
 base was signed off, and fixed in the RTL. R4-1 and R4-2 were found by reading the release 1.0
-records: R4-1 was fixed in the specification and the project's timers, and R4-2 stays open.
+records: R4-1 was fixed in the specification and the project's timers, and R4-2 in the 1.2 GHz grade
+(the base stays frozen). R5-1 to R5-3 come from a review of the grade's plan.
 
 The column Covered by names the testbench run, model or layout run that covers each row. Testbench
 runs are named by their test (``test=walk`` and so on). The two Murphi models (``make model``) are
@@ -196,10 +197,50 @@ models by ``make model``. DR-7 is shown by the placed timing in run record top-0
        behind input ports (1,598 of 1,945 in top-05), up to seven on one channel input. ECO B
        had to remove 238 of them to meet 50%.
      - low
-     - None in release 1.1: the base is frozen under the ECOs. A later base shortens the trunk and
-       revisits the port hold margins on the reference of R4-1.
-     - not covered
-     - open
+     - None in the base, which is frozen under the ECOs. The 1.2 GHz grade runs a repeated trunk
+       from the clock mux to the centre of the array and a balanced split to the slice pins,
+       derived from the distances (specification, Speed grade at 1.2 GHz, Clock trunk): its top's
+       registers clock at 406.8 ps at SS against 470.6 ps. The hold buffers fall only from 1,908
+       to 1,810 (1,351 of them behind input ports, against 1,331), as R5-3 foresaw: a shorter trunk
+       takes only its own 5% off the inputs' hold.
+     - Runs g1200-top-01 to g1200-top-04 (clock path and stage reports, the views' reference
+       lines); the grade's aim of 400 ps is missed by 7 to 10 ps (g1200-top-04).
+     - grade: insertion cut, aim missed; base: open
+
+   * - R5-1
+     - The grade's port registers clock some 64 ps earlier at SS than the base's (406.8 against
+       470.6 ps). A chip that keeps the base's clock arrival at the block pin clocks the block's
+       port registers that much before its own, so inputs and outputs read off their budgets by
+       the difference. The block's own sign-off still passes, since it judges ports against its
+       own mean.
+     - medium
+     - Each hand-off view of the grade gives its reference instant in its first line beside the
+       base's at the same corner, and Integration notes, The 1.2 GHz grade, give the three
+       differences (SS, TT, FF) and the rule that the chip moves its clock to the block by them.
+     - Run g1200-handoff-01: the views' first lines against the base's committed views.
+     - passes
+
+   * - R5-2
+     - The plan's slice section says 8 walker entries, the grade 12. No fault: the frozen RTL has
+       ``WALK_ENTRIES`` = 12 (set at run slice-04), and the grade keeps it.
+     - none
+     - Plan wording only.
+     - The grade's synthesis: 22,186 cells by the sign-off's count, against the base's 22,339 (runs
+       g1200-slice-04 and release-1.1).
+     - passes
+
+   * - R5-3
+     - Delay taken off ahead of the split is common to both ends of a path between a top register
+       and a slice, so CRPR already cancels its derate and those paths gain nothing from a shorter
+       trunk.
+     - low
+     - The plan does not count on the trunk for these paths; they close by the skew between the
+       top's registers and the slices and by SLVT and sizing. The grade's CRPR on them is 18.5 ps
+       against the base's 21.5 to 30.2 ps, and they pass with at least +93.1 ps (top to slice) and
+       +64.0 ps (slice to top) at SS through the slices' views.
+     - Runs g1200-top-04 (``make top-1200-clock-paths``: the ten worst each way with CRPR, and the
+       base's on its release layout) and the grade's flat check.
+     - passes
 
 Checked and found to hold
 =========================

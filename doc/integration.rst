@@ -4,7 +4,8 @@ Integration notes
 
 Vela-RPM is delivered as one hard block, ``rpm_top``, with eight hardened slices inside, in four
 revisions: the base, ECO A (lookup budgets at 65%), ECO B (the DRAM-cache channel on the east edge
-at 50%) and ECO A on ECO B, which carries both changes. The die is 674.192 x 371.960 um (250,772 um2) in every revision. Signals are routed
+at 50%) and ECO A on ECO B, which carries both changes; and in a speed grade at 1.2 GHz of the base
+(The 1.2 GHz grade, below). The die is 674.192 x 371.960 um (250,772 um2) in every revision. Signals are routed
 on M1 to M7 inside the block, and M8 and M9 carry its power grid, which is fed from a bump grid on
 M9. These notes cover what the chip team needs to place and connect each revision. The ports and
 registers are specified in the Interface specification, and the design in the Vela-RPM
@@ -304,6 +305,55 @@ chain  flops   chain  flops   chain  flops   chain  flops
 =====  ======  =====  ======  =====  ======  =====  ======
 
 A full load takes 3,294 shift cycles, 33 us at 100 MHz.
+
+The 1.2 GHz grade
+=================
+
+The grade runs ``clk`` at 833 ps (1.2 GHz) at SS and drops into the same chip floorplan as the base:
+the same die (674.192 x 371.960 um), the same pins (edges, layers, positions and order equal to
+``handoff/base/pin_order.txt``), the same RTL, ports and cycle timing. Only its implementation
+differs (Vt mix, sizing, the clock trunk; specification, Speed grade at 1.2 GHz). Its budgets keep
+the base's shares of the period: ``lk_*`` 58% (483.1 ps), ``dc_*`` 42% (349.9 ps), ``apb_*`` 45%
+of 10 ns, every port 45% in shift mode. Its views are in ``handoff/grade_1200`` and its slice's in
+``handoff/rpm_slice_1200``; ``make handoff`` builds them in ``build/handoff/grade_1200`` with the
+layout, netlist, SPEF and constraints. The functional constraints read the period from
+``RPM_CLK_PERIOD_PS`` (the base's 889 ps when it is unset); the grade's hand-off copy sets it to 833
+in its first lines.
+The ECOs are not carried to the grade.
+
+Clock insertion. The grade's registers clock earlier after the ``clk`` pin than the base's (run
+g1200-top-04, each view's first line):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Base
+     - Grade
+     - Grade earlier by
+   * - SS
+     - clk pin + 470.6 ps
+     - clk pin + 406.8 ps
+     - 63.8 ps
+   * - TT
+     - clk pin + 365.8 ps
+     - clk pin + 327.1 ps
+     - 38.7 ps
+   * - FF
+     - clk pin + 306.5 ps
+     - clk pin + 285.1 ps
+     - 21.4 ps
+
+The rule: the chip that places the grade in place of the base delays its clock to the block's
+``clk`` pin by the difference at each corner (63.8 ps at SS), or moves the clock of its own flops
+that face the block earlier by as much, so that the block's port registers and the chip's keep
+the relation that the budgets assume. A chip that keeps the base's clock arrival at the pin clocks
+the block's port registers up to 63.8 ps before its own: inputs then read that much short of their
+budget at SS and outputs lose that much hold. The block's own sign-off does not show this, since it
+judges the ports against its own mean. ``apb_pclk``'s registers clock at pin + 448.7 ps (SS),
+324.8 ps (TT) and 252.1 ps (FF), against the base's 550.9, 397.3 and 306.4 ps; APB runs at 10 ns
+and has 45% of it each way.
 
 Hand-off views
 ==============

@@ -2,6 +2,53 @@
 Release notes
 =============
 
+Release 1.2 (not yet made)
+==========================
+
+Release 1.2 adds the 1.2 GHz speed grade (``rpm_slice_1200``, ``rpm_top_1200``) to the five
+configurations of release 1.1. Its release run, ``make release`` in a fresh clone at the start of a
+session, has not been made; until it is, release 1.1 (commit 63b2b3f) is the latest release, and it
+and release 1.0 (commit aaac0d4) still build as they were.
+
+What changed
+------------
+
+- The grade: the base's RTL, bench, pins and outlines closed again at 833 ps by implementation
+  alone (SLVT allowed, a repeated clock trunk with a balanced split to the slice pins, the slice's
+  scan-enable nets repaired for slew), with its own configurations, build folders, make targets,
+  checks (``make check-1200``) and hand-off views (``handoff/grade_1200``, ``handoff/rpm_slice_1200``);
+  specification, Speed grade at 1.2 GHz.
+- The functional constraints take the period as a variable (``RPM_CLK_PERIOD_PS``, 889 ps unless a
+  grade sets it) and each port budget as its share of the period; the ECO patches follow the new
+  lines. The slice's sign-off configuration has its shared items in ``signoff/rpm_slice_common.toml``
+  and the top's names the slice's GDS by a variable.
+- The routed top's ECO can give a buffer again to a port that the repairs left without one
+  (``ECO_PORT_BUFFERS``); only the grade sets it.
+- ``make signoff`` and ``make release`` cover seven configurations; ``make handoff`` builds the
+  grade's hand-off too, and CI reads the grade's configurations and runs its checks' bad inputs.
+
+What stayed
+-----------
+
+- The slice, the base and its three ECO revisions keep their RTL, layouts and scripts' results: on
+  this machine, rebuilt with the constraints and patches of commit 816dade, their hand-off views (pin orders,
+  abstracts, Liberty views) equal the committed ones byte for byte, and their manifests equal
+  release 1.1's for every file but the GDS (its header's date) and ``rpm_top_func.sdc``, whose text
+  now reads the period as a variable and the budgets as shares, with the same values (889 ps,
+  515.6, 373.4, 4,500 ps; ECO A's 577.9 ps and ECO B's 444.5 ps).
+
+What was not checked
+--------------------
+
+- The release run with the release bars on all seven configurations, and the comparison of the
+  base's five hand-off folders with release 1.1's in a fresh clone: not made in this session.
+- The grade's sign-off runs were made in the working build folder, with ``--record``, so their
+  record check wrote the figures and did not compare them.
+- The grade's aim of 400 ps mean insertion at SS at the top's registers is missed (406.8 ps in the
+  views, 409.8 ps in the stage report).
+- Everything listed under releases 1.1 and 1.0 stands for the grade too (drc on a share of the
+  windows, IR lumped per slice, one typical SRAM view, a single draw, the 'tool:' row on outputs).
+
 Release 1.1
 ===========
 

@@ -999,6 +999,271 @@ moved, and the pins as ECO B leaves them. ECO A's repair finds its endpoints fro
 and its cells from each endpoint's worst path, so it needs no list from the ECO A run; ECO B
 changed only the channel's paths, and the repair finds the same cells on the lookup paths.
 
+Speed grade at 1.2 GHz
+======================
+
+The processor's faster part runs the map at 1.2 GHz: ``clk`` at 833 ps at SS, 0.63 V, 100 C. The
+grade is the same design closed again by implementation alone, in configurations of its own
+(``rpm_slice_1200``, ``rpm_top_1200``) with their own build folders and make targets (``make
+slice-1200-final``, ``top-1200-final``, ``signoff-1200``, ``check-1200``, ``handoff-1200``).
+
+What is the same
+----------------
+
+- The RTL (frozen, with R3-1; ``WALK_ENTRIES`` is 12), the bench and the reference model, the 64
+  macros, the modes and the port names. The grade's top instantiates the grade's slice and reads
+  its views.
+- The slice outline, 154.548 x 154.980 um (23,952 um2), and the die, 674.192 x 371.960 um. The
+  grade's slice takes its outline from the base's committed abstract (``SLICE_OUTLINE_LEF``); taken
+  from its own synthesized area, as the base's was, it came out one site narrower (run
+  g1200-slice-03), and the top's die with it.
+- The pins: edges, layers, positions, shapes and order. The grade's floorplan places every signal
+  pin from the base's committed pin order and abstract (``flow/rpm_top/base_pins.tcl``) and the
+  flow's pin placer stays out. ``make check-1200`` compares the routed top's pin order with the
+  base's and both outlines with the base's abstracts.
+- The constraints' files. The period is a variable of the functional constraints
+  (``RPM_CLK_PERIOD_PS``, 889 when unset), which the grade's make targets and its sign-off
+  configurations set to 833; every port budget is written as its share of the period, and the
+  bounds of the reset and the APB crossings as one period. The shift constraints do not change.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Share
+     - Base (889 ps)
+     - Grade (833 ps)
+   * - ``lk_*`` each way, from the mean clock arrival
+     - 58% of ``clk``
+     - 515.6 ps
+     - 483.1 ps
+   * - ``dc_*`` each way
+     - 42% of ``clk``
+     - 373.4 ps
+     - 349.9 ps
+   * - ``apb_*`` each way
+     - 45% of ``apb_pclk`` (10 ns)
+     - 4,500 ps
+     - 4,500 ps
+   * - every port in shift mode
+     - 45% of ``scan_clk`` (10 ns)
+     - 4,500 ps
+     - 4,500 ps
+   * - slice ports each way
+     - 50% of ``clk``
+     - 444.5 ps
+     - 416.5 ps
+   * - ``rst_n`` and the APB crossings, at most
+     - one period
+     - 889 ps
+     - 833 ps
+   * - uncertainty, setup and hold; OCV
+     - as the base
+     - 27 ps, 8 ps; 5%
+     - 27 ps, 8 ps; 5%
+
+Threshold plan
+--------------
+
+Synthesis maps to LVT and RVT, as for the base, so that the grade's cell count can be read against
+the base's. Layout may take SLVT cells beside them (``ASAP7_USE_VT`` with SLVT), in sizing and in
+the tree; the flow's repairs pick them on the paths that need them, and ``make check-1200``
+holds each level under 32% of its logic cells. The slice's tree is built of SLVT buffers, which
+took its insertion delay at SS from 203.5 to 182.4 ps (runs g1200-slice-01 and -02). The grade's
+slice came out at 4.9% SLVT and the top at 21.2% (run g1200-top-04). Fill and decap cells come in
+each flavour used, since a gap beside an SLVT cell takes an SLVT filler.
+
+The slice's scan-enable nets: the functional constraints hold ``scan_en`` at 0, which leaves these
+nets untimed, so no repair saw their slew, and the first grade slices left 18 scan-enable pins at
+0.345 ns on extracted wires against the slow library's 0.32 ns. The grade's slice repairs them on
+the global routes with the case analysis lifted (``flow/rpm_slice/scan_enable_slew.tcl``).
+
+Clock trunk
+-----------
+
+The base's tree ran from the clock mux beside the ``clk`` pin to all 3,789 registers of ``clk`` and
+the eight slice pins at once, and reached the slice pins 312 to 350 ps after the ``clk`` pin at SS
+and the top's registers at 470.6 ps on average (the base's view at SS). The grade gives the slices'
+clock a path of its own, derived from the distances:
+
+- The ``clk`` pin is on the west edge at y = 184.0 um; the clock mux stands beside it (as in the
+  base). The slice clock pins are at each slice's north edge, 76.6 um from its west side: the lower
+  row's at y = 180.1 um, 6 um below the row channel's middle, and the upper row's at y = 347.0 um,
+  161 um above it. The four columns' pins are at x = 96.5, 262.8, 429.1 and 595.5 um. The farthest
+  slice pin (``u_slice3``) is 595.5 + 163.0 = 758 um from the ``clk`` pin along x and y.
+- Trunk: from the mux along the row channel (y = 186 um) to the centre of the array (x = 346.6 um),
+  343 um. One repeated stage of a BUFx12f (SLVT) with a wire of twice the width and spacing on M5 to
+  M7 is fastest at about 170 um per stage (``scripts/clock_trunk.py``: 2 stages take 109.9 ps, 1
+  takes 128.2 ps and 3 take 114.2 ps at SS), so the trunk has a buffer beside the mux and two
+  segments of 171.5 um, each ending in a BUFx12f. The last one, at the centre, is the tree
+  builder's root for the top's registers.
+- Split: at the centre a second buffer takes the eight slice pins off the tree's net. It drives one
+  buffer in the row channel over each half of the array (166 um away), which drives one buffer in
+  the row channel at each column's pins (83 um), which drives the column's two pins: the lower
+  one 6 um away and the upper one 161 um away, over the upper slice on M7. The split's cells and
+  wires are kept from the tree builder and the repairs (``flow/rpm_top/trunk.tcl``).
+
+Stage by stage at SS, derivation (``scripts/clock_trunk.py``, Elmore delay on the platform's layer
+values and the library's tables, M6 at twice the width) against the routed delays (run
+g1200-top-04, ``make top-1200-clock-paths``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Distance
+     - Derived
+     - Routed
+   * - ``clk`` pin to the mux's output
+     - 3.5 um
+     - (not derived)
+     - 22.9 ps
+   * - mux to the first trunk buffer's output
+     - 1 um
+     - (in the next row)
+     - 17.8 ps
+   * - trunk, two segments to the centre buffer's input
+     - 343 um
+     - 109.9 ps (two stages)
+     - 71.7 ps
+   * - centre buffer and split buffer
+     - 15 um
+     - (in the next row)
+     - 52.5 ps
+   * - split, first level (wire and buffer)
+     - 166 um (156 routed)
+     - 53.3 ps
+     - 50.5 ps
+   * - split, second level
+     - 83 um (88 routed)
+     - 30.3 ps
+     - 37.9 ps
+   * - split, third level to the lower and upper pins
+     - 6 and 161 um
+     - 51.5 ps (upper)
+     - 4.6 and 40.3 ps
+   * - ``clk`` pin to the slice pins
+     - 607 to 758 um
+     - 245 ps (upper, mux excluded)
+     - 257.9 to 297.6 ps
+
+The derivation counts each stage as a buffer plus its wire; the routed column splits the same path
+at other points, so only its sums compare: from the first trunk buffer's input to the upper slice
+pins the derivation gives 245 ps and the routed top 270.6 ps (``u_slice3``). The derivation prices
+the wires as M6 at twice the width; the router also used M5 and M7 and narrower tapers at the pins.
+
+Insertion delay
+---------------
+
+Aim: at most 400 ps mean insertion at the top's registers at SS. The grade's top reaches 409.8 ps
+in its stage report and 406.8 ps in its views' reference (run g1200-top-04), against the base's
+470.6 ps, so the aim is missed by 7 to 10 ps. The stage that holds it is the top's own tree from the
+trunk's end to its registers: about 271 ps of the 409.8, balanced to the registers farthest from
+the centre, at the ends of the strips some 510 um away, so that the nearer registers, the lookup
+cluster's among them, are delayed to match. The trunk to the centre takes 139 ps. A run on the
+slice that was one site narrower met the aim at 394.8 ps (run g1200-top-03), which shows how much
+the tree moves between layouts.
+
+The slices are not balanced against the top's registers: their registers clock 23 to 62 ps after
+the top's mean at SS (the lower row 23 to 28 ps, the upper row 58 to 62 ps, its pins being 161 um
+further). The paths from the top into the slices gain that much, and those from the slices into the
+top lose it; both close with margin (Paths between the top and the slices, below, and the flat
+check).
+
+For integration (R5-1), each hand-off view of the grade gives its reference instant in its first
+line beside the base's, and Integration notes give the rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Base
+     - Grade
+     - Difference
+   * - SS
+     - clk pin + 470.6 ps
+     - clk pin + 406.8 ps
+     - 63.8 ps earlier
+   * - TT
+     - clk pin + 365.8 ps
+     - clk pin + 327.1 ps
+     - 38.7 ps earlier
+   * - FF
+     - clk pin + 306.5 ps
+     - clk pin + 285.1 ps
+     - 21.4 ps earlier
+
+Paths between the top and the slices
+------------------------------------
+
+Delay removed ahead of the split is common to both ends of a path between a top register and a
+slice, so CRPR already cancels its derate there (R5-3). The grade shortens the common part (the
+trunk's end is the last common point), and the CRPR of these paths falls from 21.5 to 30.2 ps in the
+base to 18.5 ps in the grade. They close by the skew between the top's registers and the slices and
+by SLVT and sizing; the worst at SS, through the slices' views (``make top-1200-clock-paths``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Paths
+     - Base, worst slack (889 ps)
+     - Base, CRPR
+     - Grade, worst slack (833 ps)
+     - Grade, CRPR
+   * - top registers into the slices
+     - +100.6 ps (``upd_tag[12]`` of ``u_slice0``)
+     - 21.5 ps
+     - +93.1 ps (``upd_line[4]`` of ``u_slice4``)
+     - 18.5 ps
+   * - slices into the top's registers
+     - +85.7 ps (``rsp_port[0]`` of ``u_slice6``)
+     - 21.5 to 30.2 ps
+     - +64.0 ps (``inv_line[3]`` of ``u_slice3``)
+     - 18.5 ps
+
+Both lists of ten are in the reports of run g1200-top-04. The flat check, which times these paths
+register to register through the slices' netlists, passes; its worst path between flops at SS,
++20.6 ps, lies inside a slice's walker. The flat check reports only the worst path of each item, so it
+gives no figure for the paths across the slice ports alone.
+
+Hold buffers and the input ports
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At the top
+     - Base (release layout)
+     - Grade (g1200-top-04)
+   * - hold buffers (``scripts/hold_buffers.py``)
+     - 1,908
+     - 1,810
+   * - of them behind input ports
+     - 1,331
+     - 1,351
+   * - lookup inputs' hold against the mean, FF
+     - +30.2 ps
+     - +38.9 ps
+   * - channel inputs' hold against the mean, FF
+     - +90.2 ps
+     - +36.2 ps
+   * - APB inputs' hold against the mean, FF
+     - +49.7 ps
+     - +40.6 ps
+
+The hold margins are those of the port traces against the mean clock arrival (``make
+trace-ports-base``, ``make trace-ports-1200``). A shorter insertion takes only its own 5% off an
+input's hold requirement (some 3 ps at FF here), and the repairs add hold buffers until each input
+meets its margin, so the count behind inputs did not fall.
+
 Protocol models
 ===============
 
