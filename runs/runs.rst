@@ -111,6 +111,35 @@ handoff-01 top-11,    views of the three revisions; nine Liberty views within 0.
            eco-b-01
 ========== ========== ============================================================ ======================
 
+1.2 GHz grade
+-------------
+
+Each row is one build of the grade at 833 ps on this machine (slice with six threads, top with
+eight) and, where named, its whole sign-off run. Setup is at SS and hold at FF; the insertion is the
+mean at the top's registers at SS in the stage report.
+
+================ ========== ================================================================= ====================
+Run              Commit     Result                                                            Record
+================ ========== ================================================================= ====================
+g1200-slice-01   2bd3e91    routed +24.6 / +7.4 ps; sign-off failed electrical (18 SE pins at g1200_slice_01.rst
+                            0.345 ns), power and ir (workload at 0.889 ns)
+g1200-slice-02   2bd3e91    slew margin, SLVT tree: insertion 182.4 ps; SE slew still over    g1200_slice_01.rst
+                            (the nets are untimed under scan_en = 0); stopped
+g1200-slice-03   e09bcc2    SE nets repaired on global routes: electrical passed; outline one g1200_slice_01.rst
+                            site narrow (154.494 um); stopped
+g1200-slice-04   912e028    base outline: SIGNOFF PASS, 29 checks; +20.6 / +10.0 ps;          g1200_slice_04.rst
+                            4.9% SLVT
+g1200-top-01     2bd3e91    trunk, tree builder's split: insertion 477.5 ps, slice pins at    g1200_top_01.rst
+                            346 to 357 ps
+g1200-top-02     e09bcc2    balanced split to the slice pins: insertion 396.7 ps              g1200_top_01.rst
+g1200-top-03     e09bcc2    on slice-03: insertion 394.8 ps, 1,301 hold buffers; die narrow   g1200_top_01.rst
+g1200-top-04     716719e    on slice-04: insertion 409.8 ps (views 406.8); SIGNOFF PASS,      g1200_top_04.rst
+                            30 checks (after a port-buffer mend); make check-1200 passed
+g1200-top-05     912e028    -apply_ndr full given: the same layout as g1200-top-04            g1200_top_04.rst
+g1200-handoff-01 716719e    grade views: view check at most 1.07 ps; reference lines          g1200_handoff_01.rst
+                            beside the base's
+================ ========== ================================================================= ====================
+
 Release
 -------
 

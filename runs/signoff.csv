@@ -17,6 +17,24 @@ rpm_slice,setup_slack_ns,0.043148
 rpm_slice,synth_cells,22339
 rpm_slice,timed_endpoints,23278
 rpm_slice,wire_length_um,261073
+rpm_slice_1200,bench_cycles,10925
+rpm_slice_1200,bench_lookup_rate,4
+rpm_slice_1200,bench_lookup_rate_lower,4
+rpm_slice_1200,bench_lookup_rate_upper,4
+rpm_slice_1200,bench_mixed_end_ns,8797
+rpm_slice_1200,bench_mixed_start_ns,5241
+rpm_slice_1200,cell_area_um2,4145.91
+rpm_slice_1200,core_area_um2,23287.9
+rpm_slice_1200,die_area_um2,23951.8
+rpm_slice_1200,excepted_endpoints,0
+rpm_slice_1200,exceptions,2
+rpm_slice_1200,hold_slack_ns,0.010023
+rpm_slice_1200,period_ns,0.833
+rpm_slice_1200,power_mw,62.2494
+rpm_slice_1200,setup_slack_ns,0.020605
+rpm_slice_1200,synth_cells,22186
+rpm_slice_1200,timed_endpoints,23278
+rpm_slice_1200,wire_length_um,263245
 rpm_top,bench_cycles,10925
 rpm_top,bench_lookup_rate,4
 rpm_top,bench_lookup_rate_lower,4
@@ -36,6 +54,25 @@ rpm_top,setup_slack_ns,0
 rpm_top,synth_cells,14539
 rpm_top,timed_endpoints,17266
 rpm_top,wire_length_um,509496
+rpm_top_1200,bench_cycles,10925
+rpm_top_1200,bench_lookup_rate,4
+rpm_top_1200,bench_lookup_rate_lower,4
+rpm_top_1200,bench_lookup_rate_upper,4
+rpm_top_1200,bench_mixed_end_ns,8797
+rpm_top_1200,bench_mixed_start_ns,5241
+rpm_top_1200,cell_area_um2,3354.77
+rpm_top_1200,core_area_um2,250657
+rpm_top_1200,die_area_um2,250772
+rpm_top_1200,excepted_endpoints,474
+rpm_top_1200,exceptions,15
+rpm_top_1200,hold_slack_ns,0.003117
+rpm_top_1200,max_delays_ns,10.833
+rpm_top_1200,period_ns,0.833
+rpm_top_1200,power_mw,511.951
+rpm_top_1200,setup_slack_ns,0
+rpm_top_1200,synth_cells,14712
+rpm_top_1200,timed_endpoints,17266
+rpm_top_1200,wire_length_um,529904
 rpm_top_eco_a,bench_cycles,10925
 rpm_top_eco_a,bench_lookup_rate,4
 rpm_top_eco_a,bench_lookup_rate_lower,4
