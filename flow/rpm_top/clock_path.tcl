@@ -3,20 +3,7 @@
 # cell before, and the rising edge's arrival midway between early and late at each corner, read after the
 # tree on estimated, global-route or extracted wires as the stage reports are. The stages of the trunk and
 # the split are read from here.
-source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(REPORT_STAGE)
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(LAYER_PARASITICS_FILE)
-set corners $::env(CORNERS)
-read_sdc $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
-switch -glob $stage {
-  4_* { estimate_parasitics -placement }
-  5_1_* { estimate_parasitics -global_routing }
-  default { foreach corner $corners { read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef } }
-}
+source flow/rpm_top/load_stage.tcl
 source flow/rpm_top/clock_figures.tcl
 
 proc driver_of { pin } {

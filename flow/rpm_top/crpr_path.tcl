@@ -3,28 +3,7 @@
 # slices' clock pins (through the views' clock-to-output arcs) into the top's registers, each with its slack,
 # its clock reconvergence pessimism removal (CRPR) and the launch and capture clock arrivals, read after the
 # tree on estimated, global-route or extracted wires as the stage reports are.
-source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(REPORT_STAGE)
-source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(LAYER_PARASITICS_FILE)
-set corners $::env(CORNERS)
-proc annotate { stage corners } {
-  switch -glob $stage {
-    4_* { estimate_parasitics -placement }
-    5_1_* { estimate_parasitics -global_routing }
-    default { foreach corner $corners { read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef } }
-  }
-}
-read_sdc $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
-annotate $stage $corners
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
-annotate $stage $corners
-
+source flow/rpm_top/load_stage.tcl
 source flow/rpm_top/clock_figures.tcl
 set count $::env(CRPR_PATHS)
 set corner [lindex $corners 0]

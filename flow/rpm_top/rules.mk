@@ -188,13 +188,14 @@ $(TOP_FINAL_FILES) &: $(TOP_ECO_RESULTS)/6_final.odb
 # Tree figures and slack at both corners, with the constraints read again after the tree, on estimated,
 # global-route or extracted wires.
 $(TOP_REPORTS)/%_stage.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/stage_report.tcl flow/rpm_top/clock_figures.tcl \
+    flow/rpm_top/load_stage.tcl \
     flow/rpm_top/modes.tcl
 	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/stage_report.tcl RUN_LOG_NAME_STEM=report_$* REPORT_STAGE=$* \
 	    > /dev/null
 	cp $(TOP_BUILD)/logs/asap7/rpm_top/base/report_$*.log $@
 
 TOP_ECO_REPORTS = $(TOP_BUILD)/reports/asap7/rpm_top/eco
-$(TOP_ECO_REPORTS)/6_final_stage.rpt: $(TOP_ECO_RESULTS)/6_final.odb flow/rpm_top/stage_report.tcl \
+$(TOP_ECO_REPORTS)/6_final_stage.rpt: $(TOP_ECO_RESULTS)/6_final.odb flow/rpm_top/stage_report.tcl flow/rpm_top/load_stage.tcl \
     flow/rpm_top/clock_figures.tcl flow/rpm_top/modes.tcl
 	$(TOP_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/rpm_top/stage_report.tcl RUN_LOG_NAME_STEM=report_6_final \
 	    REPORT_STAGE=6_final > /dev/null
@@ -221,7 +222,8 @@ top-power-sources: $(TOP_FINAL)/rpm_top.def
 
 # CLOCK PATHS
 # The cells from the clk pin to each slice clock pin, with places, wires and arrivals, after a stage.
-$(TOP_REPORTS)/%_clock_paths.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/clock_path.tcl flow/rpm_top/clock_figures.tcl
+$(TOP_REPORTS)/%_clock_paths.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/clock_path.tcl flow/rpm_top/clock_figures.tcl \
+    flow/rpm_top/load_stage.tcl
 	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/clock_path.tcl RUN_LOG_NAME_STEM=clock_paths_$* REPORT_STAGE=$* \
 	    > /dev/null
 	cp $(TOP_BUILD)/logs/asap7/rpm_top/base/clock_paths_$*.log $@
@@ -229,13 +231,14 @@ $(TOP_REPORTS)/%_clock_paths.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/clock_path.t
 # PATHS BETWEEN THE TOP AND THE SLICES
 # The worst paths each way with their CRPR and clock arrivals, after a stage.
 CRPR_PATHS := 10
-$(TOP_REPORTS)/%_crpr_paths.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/crpr_path.tcl
+$(TOP_REPORTS)/%_crpr_paths.rpt: $(TOP_RESULTS)/%.odb flow/rpm_top/crpr_path.tcl flow/rpm_top/load_stage.tcl
 	$(TOP_BACKEND) run RUN_SCRIPT=flow/rpm_top/crpr_path.tcl RUN_LOG_NAME_STEM=crpr_paths_$* REPORT_STAGE=$* \
 	    CRPR_PATHS=$(CRPR_PATHS) > /dev/null
 	cp $(TOP_BUILD)/logs/asap7/rpm_top/base/crpr_paths_$*.log $@
 
 # The same two reports on the routed top after its ECO.
-$(TOP_ECO_REPORTS)/6_final_%_paths.rpt: $(TOP_ECO_RESULTS)/6_final.odb flow/rpm_top/%_path.tcl
+$(TOP_ECO_REPORTS)/6_final_%_paths.rpt: $(TOP_ECO_RESULTS)/6_final.odb flow/rpm_top/%_path.tcl \
+    flow/rpm_top/load_stage.tcl flow/rpm_top/clock_figures.tcl
 	$(TOP_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=flow/rpm_top/$*_path.tcl RUN_LOG_NAME_STEM=$*_paths_6_final \
 	    REPORT_STAGE=6_final CRPR_PATHS=$(CRPR_PATHS) > /dev/null
 	cp $(TOP_BUILD)/logs/asap7/rpm_top/eco/$*_paths_6_final.log $@
