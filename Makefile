@@ -252,7 +252,7 @@ clean-slice:
 # CI
 # Each step is a make target; the runner prints every verdict and a closing count.
 SIGNOFF_CORES := 7
-CI_STEPS := ci-top-function ci-slice-function slice-ci test-ci-guards top-early-ci ci-grade
+CI_STEPS := ci-top-function ci-slice-function ci-crossing slice-ci test-ci-guards top-early-ci ci-grade
 
 .PHONY: ci ci-top-function ci-slice-function
 ci:

@@ -13,9 +13,9 @@ CHECK_MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 CHECK_TIME_LIMIT := 2400
 
 .PHONY: checks test-checks
-checks: check-vt check-top-floorplan check-flat-timing check-four-state check-scan-shift check-scan-shift-top
+checks: check-vt check-top-floorplan check-flat-timing check-four-state check-apb-crossing check-scan-shift check-scan-shift-top
 test-checks: test-view-compare test-check-vt test-check-top-floorplan test-check-top-floorplan-east test-check-eco-b-pin-order test-check-eco-ab-pin-order test-flat-timing test-flat-timing-ports \
-  test-four-state test-scan-shift test-scan-shift-top
+  test-four-state test-apb-crossing test-scan-shift test-scan-shift-top
 
 # THRESHOLD MIX
 .PHONY: check-vt check-vt-slice check-vt-top test-check-vt
@@ -133,6 +133,36 @@ flat-tight-budget: $(FLAT_STITCH_SPEF_SS) $(FLAT_STITCH_SPEF_FF)
 	grep -q '^FAIL ports_setup_func_SS' $(CHECKS)/flat_tight_channel/sta.log
 	grep -q '^PASS setup_func_SS' $(CHECKS)/flat_tight_channel/sta.log
 	@echo "tight_channel: caught by flat_timing (ports_setup_func_SS)"
+
+# APB CROSSING
+# The APB front end and the core registers with their reset synchronisers, accesses across a core
+# reset at each clock edge from the request to the end of the access. The snapshot must hold from the
+# acknowledge until the request falls, and no request may be acknowledged twice.
+CROSSING_RTL = rtl/rpm_sync.sv rtl/rpm_top_reset.sv rtl/rpm_top_apb.sv
+
+# $(1) run name, $(2) the core registers' RTL
+define crossing_run
+	@mkdir -p $(CHECKS)/$(1)
+	( timeout $(CHECK_TIME_LIMIT) $(CROSSING_SIM) $(CROSSING_RTL) $(2) tests/apb_crossing_tb.sv > $(CHECKS)/$(1)/sim.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|apb_crossing)' $(CHECKS)/$(1)/sim.log || tail -20 $(CHECKS)/$(1)/sim.log; \
+	  grep -q '^apb_crossing: PASS' $(CHECKS)/$(1)/sim.log && exit $$status; exit 1 )
+endef
+
+.PHONY: check-apb-crossing test-apb-crossing
+check-apb-crossing:
+	$(call crossing_run,apb_crossing,rtl/rpm_top_regs.sv)
+
+# The bad input is a patch under which the core reset clears the acknowledge while the request is
+# still seen and a snapshot is taken during the reset.
+test-apb-crossing:
+	rm -rf $(CHECKS)/apb_crossing_bad
+	mkdir -p $(CHECKS)/apb_crossing_bad/rtl
+	cp rtl/rpm_top_regs.sv $(CHECKS)/apb_crossing_bad/rtl/
+	patch -s -d $(CHECKS)/apb_crossing_bad -p0 < tests/cases/ack_cleared_by_reset.patch
+	$(call crossing_run,apb_crossing_bad,$(CHECKS)/apb_crossing_bad/rtl/rpm_top_regs.sv); test $$? -eq 1
+	grep -q '^FAIL snapshot' $(CHECKS)/apb_crossing_bad/sim.log
+	grep -q '^FAIL acknowledge' $(CHECKS)/apb_crossing_bad/sim.log
+	@echo "ack_cleared_by_reset: caught by the APB crossing run"
 
 # FOUR-STATE RESET RUN
 # The design's own RTL from an unknown start, in the simulator's four-state mode.

@@ -90,3 +90,7 @@ top-ci-synth: top-ci-views
 top-early-ci: top-ci-synth
 	signoff run signoff/rpm_top.toml --early $(BUILD)/rpm_top/synth/rpm_top.v --out $(BUILD)/signoff/early_top \
 	  -j $(CI_THREADS) -D slice_views=$(CI_SLICE_VIEWS)
+
+# APB CROSSING
+.PHONY: ci-crossing
+ci-crossing: check-apb-crossing test-apb-crossing

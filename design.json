@@ -72,6 +72,7 @@
       "+test=replace",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=access_reset",
       "+test=registers",
       "+test=credits",
       "+test=random +seed=1",

@@ -516,7 +516,9 @@ the reset.
 - All registers return to their reset values and the counters restart from 0.
 - The APB side is not reset. Accesses during the core reset complete with ``apb_pslverr`` = 1 and
   ``apb_prdata`` = 0 and change nothing. An access that was in progress when the reset came
-  completes with either outcome, and a write in it may or may not take effect.
+  completes with either outcome, and a write in it may or may not take effect. The core side
+  takes no snapshot and applies no write while its logic is in reset, and acknowledges each
+  access once, so a read returns the snapshot taken at its acknowledge or the error response.
 
 In the first cycle after the reset ends, the block accepts nothing on the lookup lanes
 (``lk_req_ready`` stays 0 through the array clear), and the controller holds no notification

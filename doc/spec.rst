@@ -325,7 +325,10 @@ The APB front end runs on ``apb_pclk``. The registers are in the ``clk`` domain,
 arrive at core rate (up to four lookups and four present answers a cycle). Each access crosses by
 a 4-phase request and acknowledge handshake through ``rpm_sync`` two-flop synchronisers. The
 address and write data are held stable while the request is up, and a read returns a snapshot
-taken in the ``clk`` domain. The register map is in the Interface specification.
+taken in the ``clk`` domain. The core side takes a request only while its logic is out of reset,
+and it keeps the acknowledge up, through a core reset too, until the request has fallen. The
+snapshot therefore holds from the acknowledge until the request falls, and each request is
+acknowledged once. The register map is in the Interface specification.
 
 Resets, clock muxes and wrappers
 --------------------------------
@@ -486,7 +489,8 @@ at SS and FF.
 
 The only crossings are the two reset synchronisers, the APB request and acknowledge (each into an
 ``rpm_sync``), the core-reset state into the APB domain (an ``rpm_sync``), and the address, write
-data and read snapshot, which are held stable while the handshake is open.
+data and read snapshot, which are held stable while the handshake is open (the snapshot from the
+acknowledge until the request falls, across a core reset too).
 
 Port budgets are input and output delays against the mean clock arrival at the block's registers,
 as Port budget reference defines it.

@@ -67,7 +67,10 @@ module rpm_top_regs (
     .q   (request_seen)
   );
 
-  assign start = request_seen & ~access_ack;
+  // A request is taken once, and only while the core logic is out of reset. The acknowledge stays up,
+  // through a core reset too, until the request has fallen, so from the acknowledge until then the
+  // snapshot and its error bit hold the value that the APB side samples.
+  assign start = rst_n & request_seen & ~access_ack;
   assign write_strobe = start & access_write;
   assign count_clear = write_strobe & (access_addr == WORD_COUNT_CLEAR) & access_wdata[0];
   assign error_clear = (write_strobe && access_addr == WORD_ERROR_LOG) ? access_wdata[1:0] : 2'b00;
@@ -92,12 +95,10 @@ module rpm_top_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!request_seen) begin
       access_ack <= 1'b0;
     end else if (start) begin
       access_ack <= 1'b1;
-    end else if (!request_seen) begin
-      access_ack <= 1'b0;
     end
   end
 

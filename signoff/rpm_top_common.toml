@@ -44,7 +44,7 @@ reason = "held by the APB front end from the request's rise until the acknowledg
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata", "u_regs.access_error"]
-reason = "the core side's read snapshot and error, held until the request falls and taken on the APB side only under the synchronised acknowledge"
+reason = "the core side's read snapshot and error, taken only while the core logic is out of reset and held from the acknowledge, which stays up through a core reset, until the request falls; taken on the APB side only under the synchronised acknowledge"
 
 [[crossing]]
 scheme = "reset"

@@ -1983,6 +1983,47 @@ module rpm_tb;
     compare_counters("after the APB resets");
   endtask
 
+  // APB ACCESSES ACROSS A CORE RESET
+  // The core acknowledges a request at the third clock edge after the APB edge that raises it, and the
+  // APB side ends the access about 34 clock edges later. Here rst_n falls `offset` clock edges after
+  // that APB edge (0 to 40), so the reset reaches the core's logic after the acknowledge: from then on
+  // the snapshot stays as taken and the request is not acknowledged again (Interface specification,
+  // Reset of the core clock domain alone). A read of CTRL, which holds 0, ends with 0, with PSLVERR low
+  // or high; CTRL's reset value 1 in PRDATA would be a snapshot taken again during or after the reset.
+  // A write of 0 to CTRL takes effect once, before the reset, so CTRL reads its reset value 1 after it.
+  task automatic access_reset_case(bit write, int offset, int length);
+    bit [31:0] data;
+    bit err;
+    bit ok;
+    if (!write) apb_write(REG_CTRL, 32'd0, 1'b0);
+    apb_start(write, REG_CTRL, 32'd0);
+    @(posedge apb_pclk iff apb_state == 2);
+    repeat (offset) @(posedge clk);
+    core_reset_enter();
+    wait_cycles(length);
+    core_reset_release(0);
+    apb_finish(data, err, ok);
+    if (!ok) fail($sformatf("APB %s of CTRL across a core reset at offset %0d was abandoned", write ? "write" : "read",
+                            offset));
+    wait_ready(3000);
+    if (!write && data !== 32'd0)
+      fail($sformatf("APB read of CTRL (0) across a core reset %0d cycles long at offset %0d: PRDATA %h PSLVERR %b, a snapshot taken again",
+                     length, offset, data, err));
+    if (write) begin
+      apb_access(1'b0, REG_CTRL, 32'd0, data, err);
+      if (err || data !== 32'd1)
+        fail($sformatf("CTRL %h PSLVERR %b after a write of 0 across a core reset at offset %0d: the write was taken again after the reset",
+                       data, err, offset));
+    end
+  endtask
+
+  task automatic test_access_reset();
+    for (int offset = 0; offset <= 40; offset++) access_reset_case(1'b0, offset, 4);
+    for (int offset = 0; offset <= 40; offset += 8) access_reset_case(1'b0, offset, 40);
+    for (int offset = 0; offset <= 40; offset++) access_reset_case(1'b1, offset, 4);
+    apb_expect(REG_ID, ID_VALUE, '1, "ID after the resets");
+  endtask
+
   // REGISTERS
   // fills of fresh lines of one slice use up the credits, then the notification goes without one
   task automatic send_without_credit(bit [45:0] a, int slice, int quiet);
@@ -2301,6 +2342,7 @@ module rpm_tb;
       "replace": test_replace();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "access_reset": test_access_reset();
       "registers": test_registers();
       "credits": test_credits();
       "random": test_random();
