@@ -14,6 +14,7 @@ SIM_CMD = poppy sim
 # kit's cell models without their timing checks.
 FOURSTATE_SIM = poppy sim -nospecify --threads 2 --top four_state_reset_tb
 SCAN_SIM = poppy sim -nospecify --threads 2 --top scan_shift_tb
+CROSSING_SIM = poppy sim -nospecify --threads 2 --top apb_crossing_tb
 
 # TIMING ACROSS THE HIERARCHY
 # The flat timing check runs in the layout tool's timer: about three minutes a mode, where the
