@@ -186,8 +186,8 @@ models by ``make model``. DR-7 is shown by the placed timing in run record top-0
        insertion delay of the block's own registers, with no derate on it (specification, Clocks
        and modes, Port budget reference). The ECO scripts' reports and the flat check read port
        paths against that mean (``scripts/port_reference.tcl``), and the flat check judges them.
-       The sign-off's timing step reads outputs against a derated reference; it stays open as a
-       'tool:' row in ``signoff/pending``.
+       The sign-off's timing step reads outputs against a derated reference, about 35 ps better
+       than against the mean at SS, and judges them so.
      - Run corr-01: the listed paths line by line in the layout timer, the sign-off's timer and
        the flat check, each reading. ``make test-flat-timing-ports``: the flat check fails on a
        channel budget 50 ps tighter.

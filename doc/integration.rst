@@ -178,7 +178,8 @@ These come from the views' sessions, which have no driving cell on the clock pin
 ``BUFx4_ASAP7_75t_L`` of the block's own constraints the clock tree reads 3.3 ps later at SS (473.9
 ps). The block's margins against these budgets are in the README and run corr-01. The sign-off's
 timing step reads outputs against a register's derated arrival instead of the mean, about 35 ps
-over their margin at SS, so its output figures are not the margins (``signoff/pending``).
+over their margin at SS, so its output figures are not the margins. The flat check judges the
+outputs against the mean.
 
 .. list-table::
    :header-rows: 1

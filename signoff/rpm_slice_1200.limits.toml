@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+# The requirements' estimate of cells at this level; the size check allows 1.5 times it.
+cells = 22000
 
 [limits]
 ir_drop_pct = 1.0

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 26000
+# The requirements' estimate of cells at this level; the size check allows 1.5 times it.
+cells = 13000
 
 [limits]
 ir_drop_pct = 2.0
