@@ -277,7 +277,7 @@ SIGNOFF_TOP_CORES := 13
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 SIGNOFF_STEPS := slice-final slice-views handoff-slice slice-1200-final slice-1200-views handoff-slice-1200 \
     signoff-slice+build-tops signoff-slice-1200 signoff-top signoff-eco-a signoff-eco-b signoff-eco-ab signoff-top-1200 \
-    signoff-checks+check-eco-a+check-eco-b+check-eco-ab+check-1200+check-handoff-views
+    signoff-checks+check-eco-a+check-eco-b+check-eco-ab+check-1200+check-handoff-views+check-handoff-sdc
 
 .PHONY: build-tops
 build-tops:

@@ -15,7 +15,7 @@ CHECK_TIME_LIMIT := 2400
 .PHONY: checks test-checks
 checks: check-vt check-top-floorplan check-flat-timing check-four-state check-apb-crossing check-scan-shift check-scan-shift-top
 test-checks: test-view-compare test-check-vt test-check-top-floorplan test-check-top-floorplan-east test-check-eco-b-pin-order test-check-eco-ab-pin-order test-flat-timing test-flat-timing-ports \
-  test-four-state test-apb-crossing test-scan-shift test-scan-shift-top
+  test-four-state test-apb-crossing test-scan-shift test-scan-shift-top test-handoff-sdc
 
 # THRESHOLD MIX
 .PHONY: check-vt check-vt-slice check-vt-top test-check-vt

@@ -45,9 +45,9 @@ test-check-1200-pin-order:
 
 # HAND-OFF OF THE GRADE
 # The grade's views in build/handoff/grade_1200 and its slice's in build/handoff/rpm_slice_1200, made in the
-# grade's own make; the base's make handoff, handoff-commit and check-handoff-views run these too.
-.PHONY: handoff-1200 handoff-slice-1200 handoff-commit-1200 check-handoff-views-1200
-handoff-1200 handoff-slice-1200 handoff-commit-1200 check-handoff-views-1200:
+# grade's own make; the base's make handoff, handoff-commit, check-handoff-views and check-handoff-sdc run these too.
+.PHONY: handoff-1200 handoff-slice-1200 handoff-commit-1200 check-handoff-views-1200 check-handoff-sdc-1200
+handoff-1200 handoff-slice-1200 handoff-commit-1200 check-handoff-views-1200 check-handoff-sdc-1200:
 	$(MAKE) --no-print-directory GRADE=1200 $(subst -1200,,$@)
 
 # SIGN-OFF OF THE GRADE

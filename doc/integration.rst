@@ -380,7 +380,10 @@ builds all of them).
      - the top level's parasitics at each sign-off corner, each extracted in a session of its own;
        the kit has one set of extraction rules, so the three hold the same wires
    * - ``rpm_top_func.sdc``, ``rpm_top_shift.sdc``
-     - the constraints of each mode as signed off, with the revision's patch applied
+     - the constraints of each mode as signed off, with the revision's patch applied; each clock's
+       port delays name as reference pin the register nearest the mean clock arrival of the top's
+       registers at all three corners, resolved on the routed top, so the files load in any timer
+       (``make check-handoff-sdc`` reads them so and compares every port delay)
    * - ``rpm_top.lef``
      - the top's abstract: size, pins, obstructions and power pins
    * - ``rpm_top_slow.lib``, ``rpm_top_typical.lib``, ``rpm_top_fast.lib``
