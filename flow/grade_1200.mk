@@ -24,8 +24,7 @@ GRADE_SLICE_FLOW_VARS = $(space)SLEW_MARGIN=20 \
 GRADE_SLICE_GRT_FILES = $(space)flow/rpm_slice/scan_enable_slew.tcl
 
 # TOP
-# The grade's top keeps the base's pins: each is placed from the base's committed pin order and abstract, and
-# the flow's pin placer stays out. Its clock runs from the clock mux beside the clk pin through a repeated
+# Its clock runs from the clock mux beside the clk pin through a repeated
 # trunk to the centre of the array, where the tree builder starts the split (flow/rpm_top/trunk.tcl; the
 # derivation is in the specification's section on the grade). Clock wires go on M5 and above. The tree
 # builder takes SLVT buffers and gives every level of the tree but the nets at the registers a rule of
@@ -33,13 +32,11 @@ GRADE_SLICE_GRT_FILES = $(space)flow/rpm_slice/scan_enable_slew.tcl
 # cover over a quarter of the core, as the slices do: runs g1200-top-04 and g1200-top-05 gave the same
 # layout without and with it.
 TOP_GRADE_VT := SL
-GRADE_TOP_FLOW_VARS = $(space)FOOTPRINT_TCL=flow/rpm_top/base_pins.tcl TOP_BASE_PIN_ORDER=handoff/base/pin_order.txt \
-    TOP_BASE_LEF=handoff/base/rpm_top.lef MIN_CLK_ROUTING_LAYER=M5 PRE_CTS_TCL=flow/rpm_top/trunk.tcl \
+GRADE_TOP_FLOW_VARS = $(space)MIN_CLK_ROUTING_LAYER=M5 PRE_CTS_TCL=flow/rpm_top/trunk.tcl \
     TOP_TRUNK_CELL=BUFx12f_ASAP7_75t_SL TOP_TRUNK_STEP_UM=175 \
     CTS_ARGS="-sink_clustering_enable -repair_clock_nets -apply_ndr full \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}"
 # The ECO on the routed top gives a buffer again to each port that the repairs left without one.
 GRADE_TOP_FLOW_VARS += ECO_PORT_BUFFERS=flow/rpm_top/port_buffers.tcl
-GRADE_TOP_FLOORPLAN_FILES = flow/rpm_top/base_pins.tcl handoff/base/pin_order.txt handoff/base/rpm_top.lef
 GRADE_TOP_CTS_FILES = flow/grade_1200.mk flow/rpm_top/trunk.tcl
 GRADE_TOP_ECO_FILES = flow/rpm_top/port_buffers.tcl

@@ -25,6 +25,33 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
+# SETUP
+# Where a functional path misses at SS on the extracted wires, setup is repaired here too. In one layout the
+# broadcast of an update to the slices ran through ten small repeaters on a winding tree and lost 115 ps
+# between global and detailed routing. The lockup latch's path, which borrows, reads about 0 ps and is left
+# out by the threshold.
+use_mode $::env(TOP_SDC_FILE)
+set misses [find_timing_paths -path_delay max -corner slow -group_path_count 100 -slack_max $::env(ECO_SETUP_THRESHOLD)]
+# The repair finds no move on such a path, so each buffer on it under x6 becomes the x6 buffer of its flavour.
+set resized 0
+foreach path $misses {
+  utl::info FLW 745 [format "setup slack %.1f ps at %s" [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] != "output" } {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell == "" || ![regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> size flavour] } {
+      continue
+    }
+    replace_cell $cell [get_lib_cells */BUFx6f_ASAP7_75t_$flavour]
+    incr resized
+  }
+}
+utl::info FLW 746 "$resized buffers on setup misses resized to x6"
+
 # PORT BUFFERS
 # A configuration may give ports that the repairs left without a buffer one again (ECO_PORT_BUFFERS names
 # the script); the base sets none.

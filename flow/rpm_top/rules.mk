@@ -71,10 +71,16 @@ top-synth: $(TOP_NETLIST)
 # FLOORPLAN AND PLACEMENT
 # The flow starts from the netlist above. Make is told that the flow's own synthesis results are current, or
 # it would run its synthesis again.
+# Every revision and grade keeps the pins of the first release, so that the chip's routing to the block does
+# not change: each pin is placed from the committed pin order and abstract of the base, and the flow's pin
+# placer stays out.
+TOP_PIN_FLOW_VARS = FOOTPRINT_TCL=flow/rpm_top/base_pins.tcl TOP_BASE_PIN_ORDER=handoff/base/pin_order.txt \
+    TOP_BASE_LEF=handoff/base/rpm_top.lef
+TOP_PIN_FILES = flow/rpm_top/base_pins.tcl handoff/base/pin_order.txt handoff/base/rpm_top.lef
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rpm_top/config.mk WORK_HOME=$(TOP_BUILD) \
     NUM_CORES=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
-    DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)"$(GRADE_FLOW_VARS)$(GRADE_TOP_FLOW_VARS) -o $(TOP_RESULTS)/1_2_yosys.v \
-    -o $(TOP_RESULTS)/1_2_yosys.sdc
+    $(TOP_PIN_FLOW_VARS) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)"$(GRADE_FLOW_VARS)$(GRADE_TOP_FLOW_VARS) \
+    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(@D)
@@ -86,7 +92,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_FUNC_SDC)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
     flow/rpm_top/config.mk flow/rpm_top/floorplan.tcl flow/rpm_top/pdn.tcl flow/rpm_slice/scan_swap.tcl \
-    $(GRADE_TOP_FLOORPLAN_FILES)
+    $(TOP_PIN_FILES)
 	$(TOP_FLOW) clean_floorplan
 	$(TOP_FLOW) floorplan
 
@@ -142,8 +148,9 @@ TOP_REPORTS = $(TOP_BUILD)/reports/asap7/rpm_top/base
 TOP_FINAL = $(TOP_BUILD)/final
 TOP_BACKEND = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rpm_top/backend.mk WORK_HOME=$(TOP_BUILD) \
     NUM_CORES=$(TOP_THREADS) TOP_NETLIST=$(TOP_NETLIST) TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
-    TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) TOP_SLICE_GDS=$(TOP_SLICE_GDS) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)"$(GRADE_FLOW_VARS)$(GRADE_TOP_FLOW_VARS) \
-    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+    TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) TOP_SLICE_GDS=$(TOP_SLICE_GDS) $(TOP_PIN_FLOW_VARS) \
+    DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)"$(GRADE_FLOW_VARS)$(GRADE_TOP_FLOW_VARS) -o $(TOP_RESULTS)/1_2_yosys.v \
+    -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FUNC_SDC) constraints/rpm_top_shift.sdc \
     flow/rpm_top/backend.mk flow/rpm_top/ports.tcl flow/rpm_top/cts_post.tcl flow/rpm_top/clock_figures.tcl \
@@ -167,7 +174,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/rpm_top/final_pre.tc
 # from which the flow's final report and GDS steps run as usual.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/rpm_top/eco
 TOP_ECO = ECO_RESULTS=$(CURDIR)/$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=5 ECO_HOLD_LIMIT=100 \
-    ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_ROUNDS=4 ECO_SLEW_MARGIN=10
+    ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_ROUNDS=4 ECO_SLEW_MARGIN=10 ECO_SETUP_THRESHOLD=-1.0
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/rpm_top/eco_route.tcl flow/rpm_top/modes.tcl \
     $(GRADE_TOP_ECO_FILES)
