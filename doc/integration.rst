@@ -105,8 +105,9 @@ Each reset must stay low for at least four cycles of its clock, so that it passe
 and reaches the slices.
 
 - ``rst_n`` resets the core logic, the registers and the slices. After it ends, each slice clears
-  its arrays in 256 cycles. The lookup lanes open (``lk_req_ready`` rises) and the block sends the
-  controller its 16 notification credits about 260 cycles after ``rst_n`` rises.
+  its arrays in 256 cycles. The lookup lanes open (``lk_req_ready`` rises) at the 263rd ``clk``
+  edge, and the first of the 16 notification credits comes at the 264th, counting the first edge
+  that samples ``rst_n`` high as the first.
 - ``apb_presetn`` resets only the APB front end. The map and the registers are not touched.
 
 Reset order

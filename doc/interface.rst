@@ -10,8 +10,10 @@ behaviour is in the Vela-RPM specification, which also gives the address split a
 maps a line to a slice.
 
 The block has three clocks, asynchronous to each other: the core clock ``clk`` (889 ps), the APB
-clock ``apb_pclk`` (10 ns) and the shift clock ``scan_clk`` (10 ns). Every ``lk_*`` and ``dc_*``
-input goes straight into a flop, and every ``lk_*`` and ``dc_*`` output comes straight from one.
+clock ``apb_pclk`` (10 ns) and the shift clock ``scan_clk`` (10 ns). ``apb_pclk`` has a period of
+10 ns or more, and may stop while no access is in progress and ``apb_presetn`` is high. Every
+``lk_*`` and ``dc_*`` input goes straight into a flop, and every ``lk_*`` and ``dc_*`` output comes
+straight from one.
 
 Ports
 =====
@@ -202,7 +204,9 @@ edge counts. No accepted request is dropped.
 ``lk_req_ready[k]`` is 0 in these cases:
 
 - in every cycle in which the core logic is in reset;
-- after a core reset, until every slice has cleared its arrays (about 260 cycles);
+- after a core reset, until every slice has cleared its arrays. It rises at the 263rd ``clk``
+  edge, counting the first edge that samples ``rst_n`` high as the first (one edge later if the
+  synchroniser resolves late);
 - while the lane's skid FIFO could overflow, which happens only when the lane waits for a busy
   slice.
 
@@ -228,7 +232,9 @@ With contention there is no latency bound, but every request is answered. The ar
 robin, so no lane, slice or update source starves.
 
 Each slice completes one lookup a cycle. Four lanes that send one lookup a cycle each, to four
-different slices, get four answers a cycle.
+different slices, get four answers a cycle while no request waits for a busy slice and no response
+waits for its lane. Under contention no rate is promised, and with every lane kept loaded the rate
+can stay below four until the load drops.
 
 Order
 -----
@@ -256,8 +262,8 @@ Each ``dc_note_credit`` pulse (one cycle high) gives the controller one credit. 
 than 16.
 
 - After a core reset, once every slice has cleared its arrays, the block sends 16 pulses, one a
-  cycle. The first comes at least 258 cycles after ``rst_n`` is sampled high (two synchroniser
-  stages and the 256-cycle clear) and about 260 cycles after it.
+  cycle. The first comes at the 264th ``clk`` edge, counting the first edge that samples
+  ``rst_n`` high as the first (one edge later if the synchroniser resolves late).
 - After that the block sends one pulse for each notification that leaves a slice's update queue.
   Pulses can come in any cycle, at most one a cycle, and may be delayed while a slice holds
   notifications (see Where requests meet).
@@ -327,10 +333,21 @@ Required absent.
 
    - no fill of the line has been accepted since reset and before cycle ``m``;
    - the line's last notification accepted before cycle ``m`` is an evict;
-   - the line was invalidated by a walk, the credits of every invalidation of that walk returned
-     at the pins at least 8 cycles before cycle ``n``, no further invalidation of the region
-     followed, and no fill of the line was accepted after its invalidation was sent and before
-     cycle ``m``.
+   - the line was invalidated by a walk, and all of the following hold:
+
+     - the walk ended at least 8 cycles, plus 4 cycles for each other walk of the same slice
+       that ended within 8 x ``WALK_ENTRIES`` cycles of it (before or after), before cycle ``n``,
+       or at least 8 x ``WALK_ENTRIES`` cycles before it;
+     - no further invalidation of the region followed;
+     - no fill of the line was accepted before cycle ``m`` and after the notification that
+       started the walk, nor, for a walk that began when another walk ended and installed its
+       lines, after the controller last held all 16 notification credits before that other walk
+       ended.
+
+   A walk ends with the last credit of its invalidations at the pins, or, if all its lines were
+   evicted before any was invalidated, with the acceptance of the last of those evicts.
+   ``WALK_ENTRIES`` is the number of walker entries of a slice, 12 in this design, so the walk
+   bound is at most 96 cycles (32 with 4 entries).
 
 Allowed either way (conservative).
    A line whose invalidation has been sent, whose own credit may be back, but whose walk has not
@@ -388,7 +405,9 @@ All registers are 32 bits, in the core clock domain, and reset by ``rst_n`` only
      - RO
      - 0x0000_1000 during the clear, then 0x0000_1001
      - bit 0 ``INIT_DONE``: every slice has cleared its arrays. Bits 12:8: invalidation
-       credits held (0 to 16). Other bits read 0.
+       credits held (0 to 16). A command is counted from the cycle in which it is on
+       ``dc_inv_valid``, and a returned credit from the second cycle after its
+       ``dc_inv_credit`` pulse. Other bits read 0.
    * - 0x00C
      - ``COUNT_CLEAR``
      - WO
@@ -471,8 +490,9 @@ as described under Presence answers.
 - An evict of a line of the region makes the line absent for lookups from the next cycle, also
   when its invalidation has already been sent. The walker keeps sending while the evict waits in
   the slice, so an invalidation of the line can still follow the evict's acceptance. Once the
-  evict has been applied, no invalidation of the line is sent by this walk. The controller
-  returns the credit of such an invalidation as for any command (rule 5).
+  evict has been applied, the slice sends no invalidation of the line, but one already in the
+  top's invalidation buffer still goes out. The controller returns the credit of such an
+  invalidation as for any command (rule 5).
 - A fill after an evict of the same line during the walk makes it present again, and it is
   installed when the walk ends.
 - The walk waits for the credit of every invalidation it has sent, whatever the notifications.
@@ -506,9 +526,10 @@ Reset of the core clock domain alone
 the reset.
 
 - ``lk_req_ready`` is 0 in every cycle in which the logic behind it is in reset, so no lookup is
-  accepted then. For up to four cycles after ``rst_n`` falls, while the reset passes the
-  synchroniser, the other outputs can still change. They are then held at 0 until the reset
-  ends.
+  accepted then. While the reset passes the synchroniser, the other outputs can still change.
+  From the fifth ``clk`` edge after ``rst_n`` falls, counting the first edge that samples it low
+  as the first (one edge later if the synchroniser resolves late), every ``lk_*`` and ``dc_*``
+  output, data included, is held at 0 until the reset ends.
 - Lookups and notifications in flight are dropped, and no response comes for a lookup accepted
   before the reset. Invalidation commands in flight are dropped. The controller is reset with the
   block (rule 7), so no credit is owed in either direction.
@@ -522,8 +543,10 @@ the reset.
 
 In the first cycle after the reset ends, the block accepts nothing on the lookup lanes
 (``lk_req_ready`` stays 0 through the array clear), and the controller holds no notification
-credit. A notification then is dropped and logged, and a ``dc_inv_credit`` then is logged as an
-overflow, once the logic is out of reset. The first lookup is accepted in the first cycle with
+credit. A notification or a ``dc_inv_credit`` at the first two ``clk`` edges that sample
+``rst_n`` high is ignored and not logged. From the third edge on, a notification is dropped and
+logged in ``ERROR_LOG`` bit 0, and a ``dc_inv_credit`` is ignored and logged in bit 1 (one edge
+later if the synchroniser resolves late). The first lookup is accepted in the first cycle with
 ``lk_req_ready`` = 1, and the first notification in the cycle after the first ``dc_note_credit``
 pulse. APB accesses can get the error response for a few ``apb_pclk`` cycles after the reset
 ends, until the APB side sees it through its synchroniser. After that they work, also during the

@@ -231,8 +231,11 @@ These points are stated in the specification.
   copy while the refill is installed. A fill can also reach the pending vector of a walked line
   that is still unsent, and its copy is then removed by that invalidation. In both cases the
   line stays present after the walk, until the region is walked again or the line is evicted.
-  A walked line is therefore only required absent after the walk when no fill of it was
-  accepted after the notification that started the walk.
+  A fill that waits in the update queue while an install goes ahead of it also reaches the
+  pending vector of the walk that the install starts. A walked line is therefore only required
+  absent after the walk when no fill of it was accepted after the notification that started the
+  walk, nor, for a walk started by the install that ended an earlier walk, after the controller
+  last held all 16 notification credits before that earlier walk ended.
 
 What the models leave out
 -------------------------

@@ -220,7 +220,7 @@ estimate of 22,000, so the design uses 12 (run record slice-04).
      - pending fills, installed when the walk ends
    * - outstanding
      - 5
-     - invalidations sent whose credit has not come back (0 to 16)
+     - invalidations sent whose credit has not come back (0 to 18)
 
 Capture.
    In the victim's write cycle the entry takes the victim's set and tag, with ``present = unsent
@@ -821,19 +821,32 @@ Lookup latency and visibility
    * - visibility margin
      - 3 cycles
      - 2 cycles
-   * - install written after the walk's last credit at the pins in ``c`` (worst case)
-     - ``c+10``
-     - ``c+11``
-   * - margin against the walk bound of 8 cycles (a lookup accepted in ``c+8`` merges in
-       ``c+13``)
+   * - install written after the walk's last credit at the pins in ``c`` (worst case), with
+       ``k`` installs of other walks of the slice ahead of it
+     - ``c+10+4k``
+     - ``c+11+4k``
+   * - margin against the walk bound of 8 cycles plus 4 for each other walk (a lookup accepted
+       in ``c+8+4k`` merges in ``c+13+4k``)
      - 2 cycles
      - 1 cycle
 
 The install estimate takes the credit through the port register, the acknowledgement register,
-the slice's input flop and the outstanding count, so the install can read from ``c+4``. In the
-worst case it waits behind an update that read in ``c+4`` and one alternating lookup, reads in
-``c+8`` and writes in ``c+10``. The margin rests on the RTL's exact stages, and the walk run
-checks it with the bound of 8.
+the slice's input flop, the outstanding count and the registered install request, so the install
+can read from ``c+5``. In the worst case it waits behind an update that read in ``c+4`` and one
+alternating lookup, reads in ``c+8`` and writes in ``c+10``.
+
+The installs of one slice share its pipeline. They go ahead of the update queue, lowest entry
+first, so each install ahead adds 3 cycles, or 4 when a lookup waits and the arbiter alternates,
+and a walk of a lower entry that ends later can also go ahead. While an install waits, no update
+leaves the queue, so another entry installs at most twice: once loading a victim for its pending
+fills, and again when that victim's walk ends. When no install loads a victim, ``k`` is at most
+``WALK_ENTRIES`` - 1 and the walk bound at most 52 cycles at 12 entries and 20 at 4. With such
+loads the bound stays within 8 x ``WALK_ENTRIES`` cycles, 96 and 32. Every install ahead belongs
+to a walk that ended within 8 x ``WALK_ENTRIES`` cycles of the waiting one, the window that the
+bound in the Interface specification (Presence answers) counts.
+
+The margin rests on the RTL's exact stages. The walk run checks the bound of 8, but the
+testbench's model has no term for other walks of the slice, so no run checks that term.
 
 Port budgets
 ------------
