@@ -35,7 +35,7 @@ set misses [find_timing_paths -path_delay max -corner slow -group_path_count 100
 # The repair finds no move on such a path, so each buffer on it under x6 becomes the x6 buffer of its flavour.
 set resized 0
 foreach path $misses {
-  utl::info FLW 745 [format "setup slack %.1f ps at %s" [get_property $path slack] \
+  utl::info FLW 747 [format "setup slack %.1f ps at %s" [get_property $path slack] \
     [get_full_name [get_property $path endpoint]]]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -50,7 +50,7 @@ foreach path $misses {
     incr resized
   }
 }
-utl::info FLW 746 "$resized buffers on setup misses resized to x6"
+utl::info FLW 748 "$resized buffers on setup misses resized to x6"
 
 # PORT BUFFERS
 # A configuration may give ports that the repairs left without a buffer one again (ECO_PORT_BUFFERS names
