@@ -127,8 +127,9 @@ test-flat-timing-ports:
 
 flat-tight-budget: $(FLAT_STITCH_SPEF_SS) $(FLAT_STITCH_SPEF_FF)
 	@mkdir -p $(CHECKS)/tests
-	sed -e 's/-max 444.5 \$$channel_/-max 494.5 $$channel_/' $(ECO_B_SDC) > $(CHECKS)/tests/tight_channel.sdc
-	test `grep -c -- '-max 494.5 \$$channel_' $(CHECKS)/tests/tight_channel.sdc` -eq 2
+	sed -e 's/-max \[rpm_budget 0.50 \$$period\] \$$channel_/-max [expr {[rpm_budget 0.50 $$period] + 50}] $$channel_/' \
+	    $(ECO_B_SDC) > $(CHECKS)/tests/tight_channel.sdc
+	test `grep -c -- '-max \[expr {\[rpm_budget 0.50 \$$period\] + 50}\] \$$channel_' $(CHECKS)/tests/tight_channel.sdc` -eq 2
 	$(call flat_run,flat_tight_channel,func,$(CHECKS)/tests/tight_channel.sdc); test $$? -eq 1
 	grep -q '^FAIL ports_setup_func_SS' $(CHECKS)/flat_tight_channel/sta.log
 	grep -q '^PASS setup_func_SS' $(CHECKS)/flat_tight_channel/sta.log
