@@ -200,16 +200,15 @@ models by ``make model``. DR-7 is shown by the placed timing in run record top-0
      - None in the base, which is frozen under the ECOs. The 1.2 GHz grade runs a repeated trunk
        from the clock mux to the centre of the array and a balanced split to the slice pins,
        derived from the distances (specification, Speed grade at 1.2 GHz, Clock trunk): its top's
-       registers clock at 406.8 ps at SS against 470.6 ps. The hold buffers fall only from 1,908
-       to 1,810 (1,351 of them behind input ports, against 1,331), as R5-3 foresaw: a shorter trunk
-       takes only its own 5% off the inputs' hold.
-     - Runs g1200-top-01 to g1200-top-04 (clock path and stage reports, the views' reference
-       lines); the grade's aim of 400 ps is missed by 7 to 10 ps (g1200-top-04).
+       registers clock at 426.3 ps at SS against 490.1 ps. The hold buffers are 1,446 against
+       1,893 (988 and 1,481 of them behind input ports).
+     - Runs g1200-top-01 to g1200-top-06 (clock path and stage reports, the views' reference
+       lines); the grade's aim of 400 ps is missed by 26 to 29 ps (g1200-top-06).
      - grade: insertion cut, aim missed; base: open
 
    * - R5-1
-     - The grade's port registers clock some 64 ps earlier at SS than the base's (406.8 against
-       470.6 ps). A chip that keeps the base's clock arrival at the block pin clocks the block's
+     - The grade's port registers clock some 64 ps earlier at SS than the base's (426.3 against
+       490.1 ps). A chip that keeps the base's clock arrival at the block pin clocks the block's
        port registers that much before its own, so inputs and outputs read off their budgets by
        the difference. The block's own sign-off still passes, since it judges ports against its
        own mean.

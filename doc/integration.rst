@@ -170,14 +170,14 @@ Liberty view states it for the view's corner; in all four revisions it is:
 ===========  ===================  ===================
 Corner       ``clk``              ``apb_pclk``
 ===========  ===================  ===================
-slow (SS)    pin + 470.6 ps       pin + 550.9 ps
-typical      pin + 365.8 ps       pin + 397.3 ps
-fast (FF)    pin + 306.5 ps       pin + 306.4 ps
+slow (SS)    pin + 490.1 ps       pin + 555.1 ps
+typical      pin + 370.8 ps       pin + 400.4 ps
+fast (FF)    pin + 303.1 ps       pin + 308.9 ps
 ===========  ===================  ===================
 
 These come from the views' sessions, which have no driving cell on the clock pin; behind the
-``BUFx4_ASAP7_75t_L`` of the block's own constraints the clock tree reads 3.3 ps later at SS (473.9
-ps). The block's margins against these budgets are in the README and run corr-01. The sign-off's
+``BUFx4_ASAP7_75t_L`` of the block's own constraints the clock tree reads 3.6 ps later at SS (493.7
+ps, run top-12). The block's margins against these budgets are in the README. The sign-off's
 timing step reads outputs against a register's derated arrival instead of the mean, about 35 ps
 over their margin at SS, so its output figures are not the margins. The flat check judges the
 outputs against the mean.
@@ -323,8 +323,8 @@ layout, netlist, SPEF and constraints. The functional constraints read the perio
 in its first lines.
 The ECOs are not carried to the grade.
 
-Clock insertion. The grade's registers clock earlier after the ``clk`` pin than the base's (run
-g1200-top-04, each view's first line):
+Clock insertion. The grade's registers clock earlier after the ``clk`` pin than the base's (runs
+top-12 and g1200-top-06, each view's first line):
 
 .. list-table::
    :header-rows: 1
@@ -335,17 +335,17 @@ g1200-top-04, each view's first line):
      - Grade
      - Grade earlier by
    * - SS
-     - clk pin + 470.6 ps
-     - clk pin + 406.8 ps
+     - clk pin + 490.1 ps
+     - clk pin + 426.3 ps
      - 63.8 ps
    * - TT
-     - clk pin + 365.8 ps
-     - clk pin + 327.1 ps
-     - 38.7 ps
+     - clk pin + 370.8 ps
+     - clk pin + 341.8 ps
+     - 29.0 ps
    * - FF
-     - clk pin + 306.5 ps
-     - clk pin + 285.1 ps
-     - 21.4 ps
+     - clk pin + 303.1 ps
+     - clk pin + 297.6 ps
+     - 5.5 ps
 
 The rule: the chip that places the grade in place of the base delays its clock to the block's
 ``clk`` pin by the difference at each corner (63.8 ps at SS), or moves the clock of its own flops
@@ -353,8 +353,8 @@ that face the block earlier by as much, so that the block's port registers and t
 the relation that the budgets assume. A chip that keeps the base's clock arrival at the pin clocks
 the block's port registers up to 63.8 ps before its own: inputs then read that much short of their
 budget at SS and outputs lose that much hold. The block's own sign-off does not show this, since it
-judges the ports against its own mean. ``apb_pclk``'s registers clock at pin + 448.7 ps (SS),
-324.8 ps (TT) and 252.1 ps (FF), against the base's 550.9, 397.3 and 306.4 ps; APB runs at 10 ns
+judges the ports against its own mean. ``apb_pclk``'s registers clock at pin + 472.5 ps (SS),
+341.8 ps (TT) and 265.1 ps (FF), against the base's 555.1, 400.4 and 308.9 ps; APB runs at 10 ns
 and has 45% of it each way.
 
 Hand-off views

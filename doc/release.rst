@@ -6,13 +6,26 @@ Release 1.2 (not yet made)
 ==========================
 
 Release 1.2 adds the 1.2 GHz speed grade (``rpm_slice_1200``, ``rpm_top_1200``) to the five
-configurations of release 1.1. Its release run, ``make release`` in a fresh clone at the start of a
-session, has not been made; until it is, release 1.1 (commit 63b2b3f) is the latest release, and it
-and release 1.0 (commit aaac0d4) still build as they were.
+configurations of release 1.1, and corrects the APB read snapshot across a core reset in every
+top. Its release run, ``make release`` in a fresh clone at the start of a session, has not been
+made; until it is, release 1.1 (commit 63b2b3f) is the latest release, and it and release 1.0
+(commit aaac0d4) still build as they were. Both carry the snapshot defect below.
 
 What changed
 ------------
 
+- The core registers take no snapshot while the core logic is in reset, and keep the acknowledge
+  up until the request has fallen (commit b7fa612). In releases 1.1 and 1.0 a core reset during an
+  APB read cleared the acknowledge while the request was still seen: the snapshot was loaded again
+  in every cycle of the reset, at a moment unrelated to ``apb_pclk``, and a short reset had the
+  request acknowledged, and a write applied, a second time. The slices are unchanged.
+- Every top (the base, ECO A, ECO B, ECO A on ECO B and the grade) is laid out again from the
+  corrected RTL, with every pin placed from the base's committed pin order and abstract, so the
+  pins, the slice outline and the die stay as released. The ECO on the routed top also resizes the
+  buffers of a functional path that misses setup at SS. The base's views count their budgets from
+  clk pin + 490.1 ps at SS (470.6 ps in release 1.1; Integration notes, Pins).
+- The hand-off constraints name each clock's reference pin, resolved on the routed top, in place of
+  sourcing the sign-off's helper, so they load in a timer without it (``make check-handoff-sdc``).
 - The grade: the base's RTL, bench, pins and outlines closed again at 833 ps by implementation
   alone (SLVT allowed, a repeated clock trunk with a balanced split to the slice pins, the slice's
   scan-enable nets repaired for slew), with its own configurations, build folders, make targets,
@@ -22,32 +35,29 @@ What changed
   grade sets it) and each port budget as its share of the period; the ECO patches follow the new
   lines. The slice's sign-off configuration has its shared items in ``signoff/rpm_slice_common.toml``
   and the top's names the slice's GDS by a variable.
-- The routed top's ECO can give a buffer again to a port that the repairs left without one
-  (``ECO_PORT_BUFFERS``); only the grade sets it.
+- The limits plan 22,000 cells a slice and 13,000 at the top, and no sign-off item is pending.
 - ``make signoff`` and ``make release`` cover seven configurations; ``make handoff`` builds the
-  grade's hand-off too, and CI reads the grade's configurations and runs its checks' bad inputs.
+  grade's hand-off too, and CI reads the grade's configurations, runs its checks' bad inputs and
+  the APB crossing run.
 
 What stayed
 -----------
 
-- The slice, the base and its three ECO revisions keep their RTL, layouts and scripts' results: on
-  this machine, rebuilt with the constraints and patches of commit 816dade, their hand-off views (pin orders,
-  abstracts, Liberty views) equal the committed ones byte for byte, and their manifests equal
-  release 1.1's for every file but the GDS (its header's date) and ``rpm_top_func.sdc``, whose text
-  now reads the period as a variable and the budgets as shares, with the same values (889 ps,
-  515.6, 373.4, 4,500 ps; ECO A's 577.9 ps and ECO B's 444.5 ps).
+- The slice keeps its RTL and layout: rebuilt on this machine, its hand-off views equal the
+  committed ones byte for byte, as do the grade's slice's.
+- The top's pins, the slice outline (154.548 x 154.980 um) and the die (674.192 x 371.960 um).
 
 What was not checked
 --------------------
 
-- The release run with the release bars on all seven configurations, and the comparison of the
-  base's five hand-off folders with release 1.1's in a fresh clone: not made in this session.
-- The grade's sign-off runs were made in the working build folder, with ``--record``, so their
-  record check wrote the figures and did not compare them.
-- The grade's aim of 400 ps mean insertion at SS at the top's registers is missed (406.8 ps in the
-  views, 409.8 ps in the stage report).
+- The release run with the release bars on all seven configurations, and a comparison of hand-off
+  folders in a fresh clone: not made.
+- The sign-off runs of the laid-out tops were made in the working build folder, with ``--record``,
+  so their record checks wrote the figures and did not compare them.
+- The grade's aim of 400 ps mean insertion at SS at the top's registers is missed (426.3 ps in the
+  views, 429.1 ps in the stage report).
 - Everything listed under releases 1.1 and 1.0 stands for the grade too (drc on a share of the
-  windows, IR lumped per slice, one typical SRAM view, a single draw, the 'tool:' row on outputs).
+  windows, IR lumped per slice, one typical SRAM view, a single draw).
 
 Release 1.1
 ===========

@@ -1103,8 +1103,8 @@ Clock trunk
 -----------
 
 The base's tree ran from the clock mux beside the ``clk`` pin to all 3,789 registers of ``clk`` and
-the eight slice pins at once, and reached the slice pins 312 to 350 ps after the ``clk`` pin at SS
-and the top's registers at 470.6 ps on average (the base's view at SS). The grade gives the slices'
+the eight slice pins at once, and reaches the slice pins 333 to 374 ps after the ``clk`` pin at SS
+and the top's registers at 490.1 ps on average (the base's view at SS, run top-12). The grade gives the slices'
 clock a path of its own, derived from the distances:
 
 - The ``clk`` pin is on the west edge at y = 184.0 um; the clock mux stands beside it (as in the
@@ -1126,7 +1126,7 @@ clock a path of its own, derived from the distances:
 
 Stage by stage at SS, derivation (``scripts/clock_trunk.py``, Elmore delay on the platform's layer
 values and the library's tables, M6 at twice the width) against the routed delays (run
-g1200-top-04, ``make top-1200-clock-paths``):
+g1200-top-06, ``make top-1200-clock-paths``):
 
 .. list-table::
    :header-rows: 1
@@ -1139,55 +1139,56 @@ g1200-top-04, ``make top-1200-clock-paths``):
    * - ``clk`` pin to the mux's output
      - 3.5 um
      - (not derived)
-     - 22.9 ps
+     - 23.1 ps
    * - mux to the first trunk buffer's output
      - 1 um
      - (in the next row)
-     - 17.8 ps
+     - 18.5 ps
    * - trunk, two segments to the centre buffer's input
      - 343 um
      - 109.9 ps (two stages)
-     - 71.7 ps
+     - 74.9 ps
    * - centre buffer and split buffer
      - 15 um
      - (in the next row)
-     - 52.5 ps
+     - 54.7 ps
    * - split, first level (wire and buffer)
-     - 166 um (156 routed)
+     - 166 um (165 to 170 routed)
      - 53.3 ps
-     - 50.5 ps
+     - 54.6 to 55.4 ps
    * - split, second level
-     - 83 um (88 routed)
+     - 83 um (82 to 87 routed)
      - 30.3 ps
-     - 37.9 ps
+     - 35.0 to 35.9 ps
    * - split, third level to the lower and upper pins
      - 6 and 161 um
      - 51.5 ps (upper)
-     - 4.6 and 40.3 ps
+     - 4.5 to 5.1 and 38.7 to 40.4 ps
    * - ``clk`` pin to the slice pins
      - 607 to 758 um
      - 245 ps (upper, mux excluded)
-     - 257.9 to 297.6 ps
+     - 266.2 to 303.5 ps
 
 The derivation counts each stage as a buffer plus its wire; the routed column splits the same path
 at other points, so only its sums compare: from the first trunk buffer's input to the upper slice
-pins the derivation gives 245 ps and the routed top 270.6 ps (``u_slice3``). The derivation prices
+pins the derivation gives 245 ps and the routed top 278.7 ps (``u_slice3``). The derivation prices
 the wires as M6 at twice the width; the router also used M5 and M7 and narrower tapers at the pins.
 
 Insertion delay
 ---------------
 
-Aim: at most 400 ps mean insertion at the top's registers at SS. The grade's top reaches 409.8 ps
-in its stage report and 406.8 ps in its views' reference (run g1200-top-04), against the base's
-470.6 ps, so the aim is missed by 7 to 10 ps. The stage that holds it is the top's own tree from the
-trunk's end to its registers: about 271 ps of the 409.8, balanced to the registers farthest from
+Aim: at most 400 ps mean insertion at the top's registers at SS. The grade's top reaches 429.1 ps
+in its stage report and 426.3 ps in its views' reference (run g1200-top-06), against the base's
+490.1 ps, so the aim is missed by 26 to 29 ps. The stage that holds it is the top's own tree from the
+trunk's end to its registers: about 285 ps of the 429.1, balanced to the registers farthest from
 the centre, at the ends of the strips some 510 um away, so that the nearer registers, the lookup
-cluster's among them, are delayed to match. The trunk to the centre takes 139 ps. A run on the
-slice that was one site narrower met the aim at 394.8 ps (run g1200-top-03), which shows how much
-the tree moves between layouts.
+cluster's among them, are delayed to match. The trunk to the centre takes 144 ps. Layouts of the
+same scripts moved this tree by tens of picoseconds: a run on a slice one site narrower met the aim
+at 394.8 ps (run g1200-top-03), and the layout before the APB crossing's correction reached 406.8 ps
+(run g1200-top-04).
 
-The slices are not balanced against the top's registers: their registers clock 23 to 62 ps after
-the top's mean at SS (the lower row 23 to 28 ps, the upper row 58 to 62 ps, its pins being 161 um
+The slices are not balanced against the top's registers: their registers clock 12 to 49 ps after
+the top's mean at SS (the lower row 12 to 14 ps, the upper row 47 to 49 ps, its pins being 161 um
 further). The paths from the top into the slices gain that much, and those from the slices into the
 top lose it; both close with margin (Paths between the top and the slices, below, and the flat
 check).
@@ -1204,25 +1205,25 @@ line beside the base's, and Integration notes give the rule:
      - Grade
      - Difference
    * - SS
-     - clk pin + 470.6 ps
-     - clk pin + 406.8 ps
+     - clk pin + 490.1 ps
+     - clk pin + 426.3 ps
      - 63.8 ps earlier
    * - TT
-     - clk pin + 365.8 ps
-     - clk pin + 327.1 ps
-     - 38.7 ps earlier
+     - clk pin + 370.8 ps
+     - clk pin + 341.8 ps
+     - 29.0 ps earlier
    * - FF
-     - clk pin + 306.5 ps
-     - clk pin + 285.1 ps
-     - 21.4 ps earlier
+     - clk pin + 303.1 ps
+     - clk pin + 297.6 ps
+     - 5.5 ps earlier
 
 Paths between the top and the slices
 ------------------------------------
 
 Delay removed ahead of the split is common to both ends of a path between a top register and a
 slice, so CRPR already cancels its derate there (R5-3). The grade shortens the common part (the
-trunk's end is the last common point), and the CRPR of these paths falls from 21.5 to 30.2 ps in the
-base to 18.5 ps in the grade. They close by the skew between the top's registers and the slices and
+trunk's end is the last common point), and the CRPR of these paths is 18.5 to 23.5 ps in the base
+and 18.9 ps in the grade. They close by the skew between the top's registers and the slices and
 by SLVT and sizing; the worst at SS, through the slices' views (``make top-1200-clock-paths``):
 
 .. list-table::
@@ -1235,17 +1236,17 @@ by SLVT and sizing; the worst at SS, through the slices' views (``make top-1200-
      - Grade, worst slack (833 ps)
      - Grade, CRPR
    * - top registers into the slices
-     - +100.6 ps (``upd_tag[12]`` of ``u_slice0``)
-     - 21.5 ps
-     - +93.1 ps (``upd_line[4]`` of ``u_slice4``)
+     - +96.6 ps (``upd_set[1]`` of ``u_slice0``)
      - 18.5 ps
+     - +122.2 ps (``upd_line[1]`` of ``u_slice3``)
+     - 18.9 ps
    * - slices into the top's registers
-     - +85.7 ps (``rsp_port[0]`` of ``u_slice6``)
-     - 21.5 to 30.2 ps
-     - +64.0 ps (``inv_line[3]`` of ``u_slice3``)
-     - 18.5 ps
+     - +54.8 ps (``inv_tag[23]`` of ``u_slice3``)
+     - 23.5 ps
+     - +85.5 ps (``rsp_present`` of ``u_slice0``)
+     - 18.9 ps
 
-Both lists of ten are in the reports of run g1200-top-04. The flat check, which times these paths
+Both lists of ten are in the reports of runs top-12 (``make top-clock-paths``) and g1200-top-06. The flat check, which times these paths
 register to register through the slices' netlists, passes; its worst path between flops at SS,
 +20.6 ps, lies inside a slice's walker. The flat check reports only the worst path of each item, so it
 gives no figure for the paths across the slice ports alone.
@@ -1258,28 +1259,30 @@ Hold buffers and the input ports
    :widths: 40 30 30
 
    * - At the top
-     - Base (release layout)
-     - Grade (g1200-top-04)
+     - Base (top-12)
+     - Grade (g1200-top-06)
    * - hold buffers (``scripts/hold_buffers.py``)
-     - 1,908
-     - 1,810
+     - 1,893
+     - 1,446
    * - of them behind input ports
-     - 1,331
-     - 1,351
+     - 1,481
+     - 988
    * - lookup inputs' hold against the mean, FF
-     - +30.2 ps
-     - +38.9 ps
+     - +35.6 ps
+     - +27.9 ps
    * - channel inputs' hold against the mean, FF
-     - +90.2 ps
-     - +36.2 ps
+     - +73.4 ps
+     - +43.3 ps
    * - APB inputs' hold against the mean, FF
-     - +49.7 ps
-     - +40.6 ps
+     - +46.1 ps
+     - +50.2 ps
 
 The hold margins are those of the port traces against the mean clock arrival (``make
 trace-ports-base``, ``make trace-ports-1200``). A shorter insertion takes only its own 5% off an
 input's hold requirement (some 3 ps at FF here), and the repairs add hold buffers until each input
-meets its margin, so the count behind inputs did not fall.
+meets its margin, so the count behind inputs follows each layout's placement more than its
+insertion: the layout before the APB crossing's correction had 1,351 in the grade against 1,331 in
+the released base.
 
 Protocol models
 ===============
