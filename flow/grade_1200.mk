@@ -36,7 +36,9 @@ GRADE_TOP_FLOW_VARS = $(space)MIN_CLK_ROUTING_LAYER=M5 PRE_CTS_TCL=flow/rpm_top/
     TOP_TRUNK_CELL=BUFx12f_ASAP7_75t_SL TOP_TRUNK_STEP_UM=175 \
     CTS_ARGS="-sink_clustering_enable -repair_clock_nets -apply_ndr full \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}"
-# The ECO on the routed top gives a buffer again to each port that the repairs left without one.
-GRADE_TOP_FLOW_VARS += ECO_PORT_BUFFERS=flow/rpm_top/port_buffers.tcl
+# The ECO on the routed top gives a buffer again to each port that the repairs left without one, and holds
+# the shift-mode paths from the APB tree into the core's registers to 25 ps: they share none of the trunk,
+# which the sign-off reads about 12 ps slower at FF (run g1200-top-06: -4.0 ps at sign-off, +12.0 ps here).
+GRADE_TOP_FLOW_VARS += ECO_PORT_BUFFERS=flow/rpm_top/port_buffers.tcl ECO_CROSS_FROM=u_apb.* ECO_CROSS_HOLD_MARGIN=25
 GRADE_TOP_CTS_FILES = flow/grade_1200.mk flow/rpm_top/trunk.tcl
-GRADE_TOP_ECO_FILES = flow/rpm_top/port_buffers.tcl
+GRADE_TOP_ECO_FILES = flow/rpm_top/port_buffers.tcl flow/grade_1200.mk

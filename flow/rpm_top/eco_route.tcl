@@ -74,6 +74,23 @@ proc hold_endpoints { margin } {
       }
     }
   }
+  # A configuration may hold the shift-mode paths out of one tree's registers (ECO_CROSS_FROM) into the
+  # others' to a margin of their own (ECO_CROSS_HOLD_MARGIN). In the grade these paths share no part of
+  # the core's clock trunk, whose wide wires the sign-off's extraction reads about 12 ps slower at FF
+  # than this one: a snapshot register read +12.0 ps here and -4.0 ps at sign-off.
+  if { [info exists ::env(ECO_CROSS_HOLD_MARGIN)] } {
+    use_mode $::env(TOP_SHIFT_SDC_FILE)
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                    -slack_max $::env(ECO_CROSS_HOLD_MARGIN) -from [get_cells $::env(ECO_CROSS_FROM)]] {
+      set pin [get_property $path endpoint]
+      if { [get_ports -quiet [get_full_name $pin]] ne "" || [string match $::env(ECO_CROSS_FROM) [get_full_name $pin]] } {
+        continue
+      }
+      utl::info FLW 749 [format "shift fast: crossing hold slack %.1f ps at %s" [get_property $path slack] \
+        [get_full_name $pin]]
+      lappend endpoints [get_full_name $pin]
+    }
+  }
   use_mode $::env(TOP_SDC_FILE)
   return [lsort -unique $endpoints]
 }
