@@ -202,8 +202,8 @@ models by ``make model``. DR-7 is shown by the placed timing in run record top-0
        derived from the distances (specification, Speed grade at 1.2 GHz, Clock trunk): its top's
        registers clock at 426.3 ps at SS against 490.1 ps. The hold buffers are 1,446 against
        1,893 (988 and 1,481 of them behind input ports).
-     - Runs g1200-top-01 to g1200-top-06 (clock path and stage reports, the views' reference
-       lines); the grade's aim of 400 ps is missed by 26 to 29 ps (g1200-top-06).
+     - Runs g1200-top-01 to g1200-top-07 (clock path and stage reports, the views' reference
+       lines); the grade's aim of 400 ps is missed by 26 to 29 ps (g1200-top-07).
      - grade: insertion cut, aim missed; base: open
 
    * - R5-1

@@ -324,7 +324,7 @@ in its first lines.
 The ECOs are not carried to the grade.
 
 Clock insertion. The grade's registers clock earlier after the ``clk`` pin than the base's (runs
-top-12 and g1200-top-06, each view's first line):
+top-12 and g1200-top-07, each view's first line):
 
 .. list-table::
    :header-rows: 1

@@ -1126,7 +1126,7 @@ clock a path of its own, derived from the distances:
 
 Stage by stage at SS, derivation (``scripts/clock_trunk.py``, Elmore delay on the platform's layer
 values and the library's tables, M6 at twice the width) against the routed delays (run
-g1200-top-06, ``make top-1200-clock-paths``):
+g1200-top-07, ``make top-1200-clock-paths``):
 
 .. list-table::
    :header-rows: 1
@@ -1178,14 +1178,15 @@ Insertion delay
 ---------------
 
 Aim: at most 400 ps mean insertion at the top's registers at SS. The grade's top reaches 429.1 ps
-in its stage report and 426.3 ps in its views' reference (run g1200-top-06), against the base's
+in its stage report and 426.3 ps in its views' reference (run g1200-top-07), against the base's
 490.1 ps, so the aim is missed by 26 to 29 ps. The stage that holds it is the top's own tree from the
 trunk's end to its registers: about 285 ps of the 429.1, balanced to the registers farthest from
 the centre, at the ends of the strips some 510 um away, so that the nearer registers, the lookup
 cluster's among them, are delayed to match. The trunk to the centre takes 144 ps. Layouts of the
 same scripts moved this tree by tens of picoseconds: a run on a slice one site narrower met the aim
 at 394.8 ps (run g1200-top-03), and the layout before the APB crossing's correction reached 406.8 ps
-(run g1200-top-04).
+(run g1200-top-04). Runs g1200-top-06 and g1200-top-07 share their clock tree; g1200-top-07 only adds
+hold buffers on the crossing paths.
 
 The slices are not balanced against the top's registers: their registers clock 12 to 49 ps after
 the top's mean at SS (the lower row 12 to 14 ps, the upper row 47 to 49 ps, its pins being 161 um
@@ -1246,9 +1247,9 @@ by SLVT and sizing; the worst at SS, through the slices' views (``make top-1200-
      - +85.5 ps (``rsp_present`` of ``u_slice0``)
      - 18.9 ps
 
-Both lists of ten are in the reports of runs top-12 (``make top-clock-paths``) and g1200-top-06. The flat check, which times these paths
+Both lists of ten are in the reports of runs top-12 (``make top-clock-paths``) and g1200-top-07. The flat check, which times these paths
 register to register through the slices' netlists, passes; its worst path between flops at SS,
-+20.6 ps, lies inside a slice's walker. The flat check reports only the worst path of each item, so it
++20.6 ps (g1200-top-07), lies inside a slice's walker. The flat check reports only the worst path of each item, so it
 gives no figure for the paths across the slice ports alone.
 
 Hold buffers and the input ports
@@ -1260,7 +1261,7 @@ Hold buffers and the input ports
 
    * - At the top
      - Base (top-12)
-     - Grade (g1200-top-06)
+     - Grade (g1200-top-07)
    * - hold buffers (``scripts/hold_buffers.py``)
      - 1,893
      - 1,446

@@ -28,6 +28,7 @@ slice-08  327c890     sign-off PASS          +43.1     0         +9.7 FF   0    
 slice-09  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       make signoff at 570917a, clean
 slice-10  327c890     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       make signoff at df38bdd, new machine
 slice-11  3afc233     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       rebuilt byte for byte, own run
+slice-12  7c9e93d     sign-off PASS          +43.1     0         +9.7 FF   0         0      12663       new cell plan, no pending row
 ========  ==========  =====================  ========  ========  ========  ========  =====  ==========  ===============================
 
 The stub is a stand-in with the slice's ports and eight macros, used to build the flow
@@ -65,6 +66,7 @@ top-08    327c890                     sign-off    0.0 l     0         +10.4 FF  
 top-09    327c890                     sign-off    0.0 l     0         +9.3 sh   6         0      195,403     make signoff at 570917a: PASS
 top-10    327c890                     sign-off    0.0 l     0         +9.3 sh   6         0      195,403     make signoff at df38bdd: PASS
 top-11    3afc233                     sign-off    0.0 l     0         +6.2 sh   not read  0      not read    R3-1, hold ECO in rounds: PASS
+top-12    b7fa612 (flow 7c9e93d)      sign-off    0.0 l     0         +9.3 FF   not read  0      not read    APB snapshot fix, base pins: PASS
 ========  ==========================  ==========  ========  ========  ========  ========  =====  ==========  ===============================
 
 ECOs
@@ -83,6 +85,9 @@ eco-a-01   top-10      sign-off PASS       0.0 l     +5.4 sh   +7.5      1,091  
 eco-a-02   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.2      110          the same script on the new base
 eco-b-01   top-11      sign-off PASS       0.0 l     +6.2 sh   +8.9 dc   616          channel pins east at 50%
 eco-ab-01  eco-b-01    sign-off PASS       0.0 l     +6.2 sh   +23.2 m   726          ECO A on ECO B, both budgets
+eco-a-03   top-12      sign-off PASS       0.0 l     +9.3 FF   +13.4 m   322          ECO A on the corrected base
+eco-b-02   top-12      sign-off PASS       0.0 l     +9.3 FF   +23.7 m   637          ECO B on the corrected base
+eco-ab-02  eco-b-02    sign-off PASS       0.0 l     +9.3 FF   +13.4 m   959          ECO A on ECO B, corrected base
 =========  ==========  ==================  ========  ========  ========  ===========  ===============================
 
 From eco-ab-01 on, the port figure is the worst of the changed ports against the budgets' reference
@@ -138,6 +143,11 @@ g1200-top-04     716719e    on slice-04: insertion 409.8 ps (views 406.8); SIGNO
 g1200-top-05     912e028    -apply_ndr full given: the same layout as g1200-top-04            g1200_top_04.rst
 g1200-handoff-01 716719e    grade views: view check at most 1.07 ps; reference lines          g1200_handoff_01.rst
                             beside the base's
+g1200-slice-05   7c9e93d    slice-04's layout on the new cell plan: SIGNOFF PASS, 29 checks   top_12_signoff.rst
+g1200-top-06     7c9e93d    corrected RTL, base pins: insertion 429.1 ps (views 426.3);       top_12_signoff.rst
+                            SIGNOFF FAIL (hold, shift, FF: -4.0 ps on 3 APB-to-core paths)
+g1200-top-07     0528e90    crossing paths held to 25 ps in the ECO (33 buffers): SIGNOFF     top_12_signoff.rst
+                            PASS, 30 checks; make check-1200 passed
 ================ ========== ================================================================= ====================
 
 Release
